@@ -1,0 +1,145 @@
+Oloron-VEQ design review
+========================
+
+The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
+Each fault below was shown with a failing case and is fixed in the specification. A later reading of the plan added
+R14 to R16. A finding is closed only when the test or run in the last column passes. The status column gives the
+state at the commit named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 20 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - The first stage cut put a bare final add in one stage and a rounded multiply with saturation in another, a
+       spread of about 4.4 ns, with two stages over the period.
+     - Nine stages of about one rounded, saturated multiply or one saturating multi-operand add each, Booth-recoded
+       multiplies, rounding as a tree row, no bare copy stage.
+     - Per-stage slack table at placement, then on the routed design (``scripts/stage_slack.tcl``).
+     - open
+   * - R2
+     - high
+     - One set of slicer parameters swapped at one instant but used in two stages, so one symbol per switch was sliced
+       with the wrong gain or regions.
+     - Two parameter sets and a set-select tag carried by each symbol. Gain, regions, step and ``out_profile`` use
+       their own symbol's set.
+     - Bench run ``switch`` compares every symbol around each switch with the model, square and cross.
+     - open
+   * - R3
+     - high
+     - Accumulator clock gates that opened only on adaptation missed the swap edge with adaptation off or with a
+       valid gap, so the new frame ran on the old kernel.
+     - Accumulator and coefficient gates open on an update or a swap. Staging gates open on a load, a save or a swap.
+     - Bench run ``switch``: switches with adaptation disabled and with an ``in_valid`` gap at the swap edge.
+     - open
+   * - R4
+     - high
+     - Leaving bypass after reset with start profile 0 was a switch to the active profile, so nothing was loaded and
+       the zero kernel ran.
+     - Clearing bypass forces a reload without write-back. Output stays bypassed until the reload is taken.
+       ``STATUS.kernel_valid`` records whether the accumulators hold a profile.
+     - Bench run ``bringup``: bypass cleared with start profile 0 and with profile 5, outputs against the model,
+       banks read back.
+     - open
+   * - R5
+     - high
+     - A flag in the cycles between a committed switch and its swap replaced the switch or was judged against the
+       wrong profile.
+     - The switch is committed at S1 capture of the flagged symbol. Flags are judged after a commit in the same cycle,
+       against the pending target or the committed profile.
+     - Bench run ``switch``: A to B to A with the second flag 0 to 4 symbols after the frame start, and the shortest
+       notice.
+     - open
+   * - R6
+     - high
+     - A core reset cleared the acknowledge of a finished bank write while the request was still high, so the write
+       was repeated at slot 0.
+     - The core half of the handshake is reset only by the config reset, synchronized into ``clk``. No request is
+       taken during a core reset. A bank access cut by a reset is acknowledged and reads zero.
+     - Bench run ``regreset``: each reset alone and both together in every cycle of a transfer, and an access in the
+       first cycle after each reset.
+     - open
+   * - R7
+     - high
+     - The planned clones still drove up to 552 loads (swap strobe), 40 (S2 result) and 24 to 28 (sign, step,
+       coefficient bits).
+     - Clone list in the specification, with registered fan-out trees for the strobes.
+     - Fanout script on the routed netlist and the list of clones with slack before and after.
+     - open
+   * - R8
+     - medium
+     - Regressor delay lines gated on adaptation paired new error signs with old regressors after adaptation was
+       re-enabled.
+     - Regressors travel with their symbol. Each symbol samples adaptation as it enters S4.
+     - Bench run ``adapt``: adaptation toggled in mid-traffic and random ``in_valid`` gaps, against the model.
+     - open
+   * - R9
+     - medium
+     - The error sign travelled about 1.4 mm inside S8 and the fifth-order result up to 1 mm inside S4.
+     - Sum tree and slicer between the tap rows at the middle of the array, fifth-order tap beside the basis
+       generator, output registers beside the slicer with the hop in the port stage.
+     - Placed and routed per-stage slack table and the layout picture with unit regions.
+     - open
+   * - R10
+     - medium
+     - At a smaller outline the centre gap between the north SRAMs fell to about 95 um, too few tracks for the north
+       pins.
+     - Control pins over a centre gap of at least 150 um, BIST data pins over the north SRAMs through a 30 to 50 um
+       channel.
+     - Global-route congestion map and ``scripts/check_floorplan.tcl`` (gap width and pin sides).
+     - open
+   * - R11
+     - medium
+     - Metal5 straps run parallel to the Metal1 rails, so they joined no rail.
+     - Rails go to TopMetal1 by stacked vias. Metal5 is used only as a macro grid over each SRAM.
+     - Sign-off grid and drop checks, layout picture of the grid.
+     - open
+   * - R12
+     - low
+     - The SRAM forbids any access in the cycle before and after ``A_BIST_EN`` changes, and BIST overwrites the banks.
+     - Two BIST register stages with the first seen by the bank controller, switches held while ``bist_en`` is high,
+       ``kernel_valid`` cleared.
+     - Bench runs ``bisttraffic`` and ``bistport``.
+     - open
+   * - R13
+     - low
+     - An asynchronous reset of the registers that drive the SRAM pins could move an address or enable inside the
+       macro's setup or hold window.
+     - Those registers have no reset.
+     - Bench run ``corereset``: a core reset in each cycle of a bank write and of a write-back.
+     - open
+   * - R14
+     - high
+     - The bank controller was cleared asynchronously, so its address and write enable could fall at different times
+       during a write-back, and the SRAM-input registers could capture a write to another profile's row.
+     - Every register whose output reaches an SRAM input register is reset synchronously, from a reset that is
+       synchronized in assertion as well as release. Staging and write data have no reset.
+     - Bench run ``corereset`` (slot holds old or new value whole, no other slot changes), and the structure of the
+       reset tree in the netlist.
+     - open
+   * - R15
+     - medium
+     - A flag back to the committed profile while another switch was pending reloaded the stale stored kernel, and a
+       repeated flag either kept or restarted the notice depending on which rule was read.
+     - Each flag is compared with both the committed profile and the pending target. The committed profile cancels a
+       pending switch that is not forced, the pending target keeps its original notice, any other profile replaces
+       it.
+     - Bench run ``switch``: cancel and repeated-flag cases against the model, and the flag table in the model's unit
+       tests.
+     - open
+   * - R16
+     - medium
+     - A config reset during a register write could clear the request fields while the core still saw the
+       synchronized request, so a partly cleared address or data could be written.
+     - The request-field registers have no reset and stay stable through the minimum reset length. The config reset
+       reaches the core half through a synchronizer that is synchronous in assertion and release.
+     - Bench run ``regreset``: config reset in every cycle of a register write, then every register read back.
+     - open

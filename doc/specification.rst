@@ -1,0 +1,521 @@
+Oloron-VEQ specification
+========================
+
+Oloron-VEQ (`veq`) is the decision-directed Volterra equalizer of the 1024-QAM backhaul modem. It takes one
+complex symbol per core clock cycle from carrier recovery on the west edge, multiplies a kernel of linear and
+odd-order memory taps, slices the sum for the active constellation, adapts every coefficient by sign-error LMS, and
+passes equalized samples and hard decisions to the LDPC demapper on the east edge. Kernels and slicer settings for up
+to 16 profiles are kept in four single-port SRAMs and swapped at frame boundaries. The modem SoC carries two
+instances, one per polarization.
+
+This document fixes every width, rounding, latency and control outcome. The reference model in ``model/`` follows it
+bit for bit and cycle for cycle, and the RTL matches the model. The ports and registers are tabulated in the
+interface document (Oloron-VEQ interface).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Registers
+   * - ``clk``
+     - 137.5 MHz (7.2727 ns)
+     - datapath, kernel banks, register file, BIST port, SRAMs
+   * - ``cfg_clk``
+     - 50 MHz (20 ns), asynchronous to ``clk``
+     - register port front end
+
+In functional mode (``func``) ``scan_en`` and ``test_mode`` are low. In scan shift mode (``shift``) both are high and
+both clocks run at 25 MHz. Every flip-flop is a scan flip-flop. Chain 0 holds the ``cfg_clk`` registers and chains 1
+to 7 the ``clk`` registers.
+
+Number formats and operators
+----------------------------
+
+All values are two's complement unless marked unsigned. A format Qm.f has m integer bits including the sign and f
+fractional bits. Two operators are used throughout.
+
+``rnd(v, s)``
+   Rounds half up by ``s`` bits: ``floor((v + 2^(s-1)) / 2^s)`` for ``s >= 1``, and ``v`` for ``s = 0``. Ties go toward
+   plus infinity for both signs.
+
+``sat(v, n)`` and ``usat(v, n)``
+   Clamp ``v`` to the ``n``-bit signed range ``[-2^(n-1), 2^(n-1) - 1]`` or the unsigned range ``[0, 2^n - 1]``.
+
+Every rounding in the block is ``rnd`` and every sum that can overflow saturates.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+   * - input sample ``x`` (``in_i``, ``in_q``)
+     - 10
+     - Q1.9
+   * - tap operand ``u``
+     - 12
+     - Q1.11
+   * - ``|x|^2`` (``m2``) and ``|x|^4`` (``m4``)
+     - 12 unsigned
+     - Q1.11 unsigned
+   * - coefficient ``c``
+     - 12
+     - Q2.10
+   * - accumulator ``a``
+     - 18
+     - Q2.16
+   * - stored coefficient (SRAM slot half)
+     - 16
+     - Q2.14
+   * - tap product ``p``
+     - 16
+     - Q3.13
+   * - equalized sample ``y`` (``out_i``, ``out_q``)
+     - 12
+     - Q2.10
+   * - slicer input ``z``
+     - 16
+     - Q8.8, in units of half the level spacing
+   * - slicer gain ``g``
+     - 16 unsigned
+     - Q6.10 unsigned
+
+Kernel
+------
+
+The kernel has ``T = LINEAR_TAPS + 3`` complex taps. ``LINEAR_TAPS`` is a parameter of the RTL and the model, set to
+3. Tap ``j`` has operand ``u_j`` and coefficient ``c_j``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap index ``j``
+     - Operand for symbol ``n``
+   * - ``0`` to ``LINEAR_TAPS - 1``
+     - ``x[n-j] * 4`` (linear, exact)
+   * - ``LINEAR_TAPS``
+     - ``v3[n]``, third order, newest symbol
+   * - ``LINEAR_TAPS + 1``
+     - ``v3[n-1]``, third order, previous symbol
+   * - ``LINEAR_TAPS + 2``
+     - ``v5[n]``, fifth order, newest symbol
+
+``x[n-k]`` is the k-th valid symbol before ``n``. Delay lines advance only with a valid symbol, in bypass too, and hold
+zero after a core reset.
+
+The basis values of symbol ``n`` with components ``xi`` and ``xq`` are computed per component as follows.
+
+.. code-block:: text
+
+   m2  = usat(rnd(xi*xi + xq*xq, 7), 12)
+   v3  = sat(rnd(x * m2, 9), 12)         for x = xi and x = xq
+   m4  = usat(rnd(m2 * m2, 11), 12)
+   v5  = sat(rnd(x * m4, 9), 12)         for x = xi and x = xq
+
+Each tap product is a complex multiply rounded to 16 bits, and the equalized sample is their saturating sum.
+
+.. code-block:: text
+
+   p_j.i = sat(rnd(u_j.i*c_j.i - u_j.q*c_j.q, 8), 16)
+   p_j.q = sat(rnd(u_j.i*c_j.q + u_j.q*c_j.i, 8), 16)
+   y.i   = sat(rnd(sum over j of p_j.i, 3), 12)
+   y.q   = sat(rnd(sum over j of p_j.q, 3), 12)
+
+The sums over ``j`` are exact (no intermediate saturation). The coefficient is the rounded top of the accumulator of
+each component, ``c = sat(rnd(a, 6), 12)``.
+
+Pipeline
+--------
+
+A symbol is on the west pins in cycle 0. Stage S1 captures it at the end of that cycle, and stage ``Sk`` registers its
+result at the end of cycle ``k - 1``. The pipeline never stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registered at end of cycle
+     - Contents
+   * - S1
+     - 0
+     - input registers
+   * - S2
+     - 1
+     - ``m2``; symbol tags (bypass, parameter set, swap)
+   * - S3
+     - 2
+     - ``v3``, ``m4``
+   * - S4
+     - 3
+     - ``v5``; every tap operand ``u_j``; the adapt bit
+   * - S5
+     - 4
+     - every tap product ``p_j``, using the coefficients held during cycle 4
+   * - S6
+     - 5
+     - ``y``
+   * - S7
+     - 6
+     - ``z``
+   * - S8
+     - 7
+     - decisions and error signs
+   * - S9
+     - 8
+     - output registers; accumulator and coefficient update
+
+Outputs appear on the east pins in cycle 9, so the forward latency is 9 cycles for every profile and in bypass. The
+error of a symbol reaches the accumulators and coefficient registers at the end of cycle 8, so the update delay is 9
+cycles. The coefficients used by a symbol that arrives in cycle ``t`` hold every update that landed at the end of cycle
+``t + 3`` or earlier. At full rate, symbol ``n + 5`` is the first that is multiplied with the update of symbol ``n``.
+
+When ``out_valid`` is low, ``out_frame_start``, ``out_i``, ``out_q``, ``out_dec_i``, ``out_dec_q`` and
+``out_profile`` are zero. Input fields other than ``in_valid`` are ignored in a cycle where ``in_valid`` is low.
+
+Slicer
+------
+
+The slicer uses the parameter set of its own symbol: gain ``g``, constellation code, step and eight ring offsets
+``o[0]`` to ``o[7]`` (signed 8 bits, ``o[0]`` belongs to the outermost ring). First the gain is applied per component.
+
+.. code-block:: text
+
+   z = sat(rnd(y * g, 12), 16)
+
+Each axis then has ``K`` levels per sign, at nominal positions ``(2k + 1) * 256`` for ``k = 0 .. K - 1``.
+
+.. list-table:: Constellation codes
+   :header-rows: 1
+
+   * - Code
+     - Constellation
+     - ``K``
+     - Corner size ``C``
+   * - 0
+     - QPSK
+     - 1
+     - 0
+   * - 1
+     - 16-QAM
+     - 2
+     - 0
+   * - 2
+     - 64-QAM
+     - 4
+     - 0
+   * - 3
+     - 256-QAM
+     - 8
+     - 0
+   * - 4
+     - 1024-QAM
+     - 16
+     - 0
+   * - 5
+     - 32-QAM cross
+     - 3
+     - 1
+   * - 6
+     - 128-QAM cross
+     - 6
+     - 2
+   * - 7
+     - 512-QAM cross
+     - 12
+     - 4
+
+Ring offsets move the reference position of the outer levels, so that a compressed outer ring is still met by its
+decision region. Level ``k`` has the offset ``off(k) = 2 * o[K - 1 - k]`` when ``K - 1 - k <= 7`` and zero otherwise,
+its reference ``r_k = (2k + 1) * 256 + off(k)``, and the threshold between levels ``k - 1`` and ``k`` is
+``t_k = 512 * k + floor((off(k - 1) + off(k) + 1) / 2)`` for ``k = 1 .. K - 1``. With offsets limited to 8 bits the
+thresholds always increase with ``k``.
+
+For each axis, with ``a = |z|`` taken without saturation:
+
+1. The level ``k`` is the number of thresholds ``t_k`` that are less than or equal to ``a``.
+2. For a cross constellation (``C > 0``), when both axes have ``k >= K - C`` the point lies in a missing corner. The
+   axis with the smaller ``a`` is then set to level ``K - C - 1``; when both ``a`` are equal the Q axis is moved.
+3. The decision is ``k`` when ``z >= 0`` and ``-(k + 1)`` when ``z < 0``, as a 5-bit two's complement number
+   (``out_dec_i``, ``out_dec_q``).
+4. The signed reference is ``d = r_k`` when ``z >= 0`` and ``d = -r_k`` otherwise. The error is ``e = d - z`` and its
+   sign ``s`` is ``+1`` when ``e >= 0`` and ``-1`` when ``e < 0``.
+
+Adaptation
+----------
+
+Each component of each tap has an 18-bit accumulator. For a symbol that updates, with error signs ``s.i`` and ``s.q``,
+the operand ``u_j`` that the symbol itself used at S5, and the step ``step`` (0 to 15) of its parameter set:
+
+.. code-block:: text
+
+   d.i = s.i * u_j.i + s.q * u_j.q
+   d.q = s.q * u_j.i - s.i * u_j.q
+   a.i = sat(a.i + rnd(d.i, step), 18)
+   a.q = sat(a.q + rnd(d.q, step), 18)
+
+This is the sign-error LMS step ``a += mu * csgn(e) * conj(u)``. A symbol updates only if it was valid, it is not
+bypassed, adaptation was enabled (``CTRL.adapt_en``) at the edge at which it entered S4, and no kernel swap happened at
+an edge after that one, up to and including the edge of its update. The flagged symbol of a switch therefore updates
+the new kernel, and older symbols whose updates would land at or after the swap edge do not update at all. Regressor delay lines advance with
+their own symbol, so an error is always paired with the operands of its own symbol.
+
+Kernel banks
+------------
+
+Each SRAM (``u_bank.u_mem0`` to ``u_mem3``, RM_IHPSG13_1P_64x64_c2_bm_bist) holds 64 words of 64 bits. A word holds
+two 32-bit slots, slot 0 in bits 31:0. Profile ``p`` (0 to 15) and row ``r`` (0 to 3) are at address ``{p, r}`` in all
+four memories, so a row is eight slots: slot ``s`` is in memory ``s / 2`` (integer division), half ``s mod 2``.
+
+.. list-table:: Row layout of a profile
+   :header-rows: 1
+
+   * - Row
+     - Slot
+     - Bits
+     - Contents
+   * - 0
+     - ``j`` (0 to ``T - 1``)
+     - 15:0 and 31:16
+     - stored coefficient of tap ``j``, I and Q (Q2.14)
+   * - 1
+     - 0
+     - 15:0, 18:16
+     - gain ``g``, constellation code
+   * - 1
+     - 1
+     - 3:0
+     - step
+   * - 1
+     - 2
+     - 7:0, 15:8, 23:16, 31:24
+     - ring offsets ``o[0]`` to ``o[3]``
+   * - 1
+     - 3
+     - 7:0, 15:8, 23:16, 31:24
+     - ring offsets ``o[4]`` to ``o[7]``
+
+Row 0 slots from ``T`` to 7, the unused bits of row 1 and rows 2 and 3 are kept for firmware and never read by the
+bank controller. Loading a kernel sets each accumulator to the stored value times 4. Writing a kernel back stores
+``sat(rnd(a, 2), 16)`` of each accumulator.
+
+Profile switch
+--------------
+
+A profile switch is announced on the west port by a valid symbol with ``in_switch`` high and the new profile on
+``in_profile`` (the flag). It takes effect at the first valid symbol with ``in_frame_start`` high that arrives at least
+16 valid symbols after the flag (the flagged symbol). In that count the flag symbol is symbol 0, so a frame start
+that is the 16th valid symbol after the flag qualifies. The switch is committed when the flagged symbol is captured
+at S1. The flagged symbol and all later symbols use the new kernel and the new parameter set.
+
+The block keeps a committed profile and at most one pending target. Each flag is judged when its symbol is captured
+at S1, after a commit in the same cycle.
+
+.. list-table:: Flag outcomes
+   :header-rows: 1
+
+   * - State when the flag is captured
+     - Flag profile
+     - Outcome
+   * - nothing pending
+     - the committed profile
+     - no change
+   * - nothing pending
+     - another profile
+     - pending, notice counted from this flag
+   * - pending, not forced
+     - the pending target
+     - no change; the original notice stands
+   * - pending, not forced
+     - the committed profile
+     - the pending switch is cancelled
+   * - pending, not forced
+     - any other profile
+     - replaces the pending target, notice counted from this flag
+   * - pending, forced
+     - the pending target
+     - no change
+   * - pending, forced
+     - any other profile
+     - replaces the target, stays forced, notice counted from this flag
+
+A forced switch is the reload that follows clearing bypass. While ``CTRL.bypass`` is set, flags and frame starts are
+ignored. A valid symbol captured in a cycle in which ``bist_en`` is high sets the notice count of a pending switch to
+zero instead of advancing it, and a frame start captured in such a cycle is ignored. A switch is therefore taken only at
+a frame start at least 16 valid symbols after ``bist_en`` falls.
+
+A frame start that arrives with a switch pending but less than 16 valid symbols after the flag takes no switch and
+sets ``STATUS.short_notice``. The switch then waits for the next frame start.
+
+When the switch is committed, the bank controller has already read rows 0 and 1 of the target into the staging
+registers (one 32-bit register beside each tap) and into the inactive one of the two slicer parameter sets. When the
+flagged symbol enters S4, every accumulator is loaded from its staging register and every staging register takes the
+rounded old accumulator, in the same cycle (the swap). The coefficient registers take the new kernel at the same edge,
+so the flagged symbol is the first multiplied by it. Updates that would land at or after the swap edge from symbols
+older than the flagged symbol are dropped. The bank controller then writes the staging registers back to row 0 of the
+old profile, unless the accumulators held no profile.
+
+.. list-table:: Switch cases
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - switch to another profile
+     - new kernel and parameter set from the flagged symbol on; old kernel written back
+   * - flag to the committed profile with nothing pending
+     - no reload and no write-back; adaptation goes on
+   * - flag back to the committed profile while a switch is pending
+     - pending switch cancelled; the adapted kernel stays
+   * - frame start less than 16 symbols after the flag
+     - no switch there; ``STATUS.short_notice`` set; the next frame start is judged again
+   * - flag on the flagged symbol or after it
+     - judged against the new committed profile; can arm the next switch
+   * - accumulators hold no profile (after reset, bypass or BIST)
+     - the switch loads the new kernel and writes nothing back
+
+The accumulators hold a profile (``STATUS.kernel_valid``) from the swap of a switch until a core reset, setting
+bypass, or a rise of ``bist_en``. A write-back that has not reached the SRAM when ``bist_en`` rises is dropped.
+
+Bypass
+------
+
+``CTRL.bypass`` is set by a core reset. While it is set, every symbol captured at S1 is bypassed: its outputs are
+``out_i = xi * 2`` and ``out_q = xq * 2`` (the input in the output format), both decisions are zero, ``out_profile``
+is zero, the latency stays 9 cycles, and the symbol does not adapt. Firmware owns the banks.
+
+Setting bypass takes effect with the next symbol captured at S1. If the accumulators hold a profile, they are
+written back to row 0 of the committed profile, holding every update that landed before the bit was set, and
+``STATUS.kernel_valid`` is cleared. A pending switch is cancelled.
+
+Clearing bypass arms a forced switch to ``CTRL.start_profile``, counted as a flag that arrives with the first valid
+symbol after the write. Symbols stay bypassed until the flagged symbol of that switch. The forced switch always loads
+the kernel, even if it names the committed profile, and writes nothing back.
+
+Register access to the banks
+----------------------------
+
+Bank slots are reached through ``BANK_ADDR`` and ``BANK_DATA``. A bank access is performed only while ``CTRL.bypass``
+is set and ``bist_en`` is low. It waits for a write-back that setting bypass started, and for the idle cycles around a
+change of ``bist_en``. A bank access at any other time
+completes without an SRAM access, reads zero and sets ``STATUS.bank_error``. A write changes only its own slot (the
+SRAM bit mask selects the half word).
+
+BIST port
+---------
+
+The BIST port drives the SRAMs' own BIST pins from the chip's memory-test controller. Every ``bist_*`` input passes
+through two registers on its way to the macros, and the first stage is seen by the bank controller, so it can keep the
+SRAMs idle in the cycle before and the cycle after their ``A_BIST_EN`` changes, as the SRAM datasheet requires.
+``bist_men`` is one-hot and selects one memory.
+
+A read issued in cycle ``t`` (``bist_en``, ``bist_ren`` and ``bist_men[k]`` high on the pins) returns the data of
+memory ``k`` on ``bist_dout`` in cycle ``t + 5``. In any cycle that is not such a return, ``bist_dout`` is zero. A write
+in cycle ``t`` writes ``bist_din`` under the bit mask ``bist_bm`` at the edge that ends cycle ``t + 2``. The memory-test
+controller must keep ``bist_men``, ``bist_wen`` and ``bist_ren`` low in the cycle before and the cycle after it changes
+``bist_en``.
+
+While ``bist_en`` is high, pending switches are held as described above, bank accesses from the register port fail,
+and the accumulators no longer hold a profile. The datapath keeps running on its current kernel.
+
+While ``scan_en`` is high, the enables of both the functional and the BIST port of every SRAM are forced low, so scan
+shift cannot write the banks.
+
+Register port
+-------------
+
+The register port is a four-phase level handshake on ``cfg_clk``. The host raises ``reg_req`` with ``reg_addr``,
+``reg_write`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while
+``reg_ack`` is high. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The next request may rise only
+after ``reg_ack`` has fallen.
+
+The registers live in the core clock domain. The config front end captures the request fields in registers without
+reset and passes a request level to the core through a two-flop synchronizer. The core performs the access, holds the
+read data, and returns an acknowledge level through a two-flop synchronizer. The request fields are sampled in the core
+only while the synchronized request is high, and the read data only on the synchronized acknowledge, so neither needs
+a synchronizer of its own.
+
+Resets
+------
+
+``rst_n`` resets the core clock domain and ``cfg_rst_n`` the config clock domain. Both are active low, asserted
+asynchronously and released synchronously through two-flop reset synchronizers. In test mode the synchronizers are
+bypassed and the reset pins drive the registers directly.
+
+The registers whose outputs reach the SRAM inputs (bank controller, switch state, ``BANK_ADDR``, ``CTRL`` and the core
+half of the register handshake) are reset synchronously: their reset is synchronized to ``clk`` in assertion as well as
+release, so a reset never changes one bit of an SRAM address or enable without the others. The registers that drive
+the SRAM pins, the staging registers and the bank write data have no reset.
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - Every core register except the core half of the register handshake is cleared. ``CTRL`` returns to bypass with
+       adaptation off and start profile 0. The SRAM contents are kept. A write-back under way when the reset asserts either completes whole or does not
+       start. The outputs are zero.
+       A register request that arrives during the reset waits, unacknowledged, until the reset ends. An access already
+       taken completes with its own data. A bank access cut by the reset is acknowledged, reads zero, and either
+       reached the SRAM whole or not at all. No access is performed twice.
+   * - ``cfg_rst_n`` alone
+     - The front end drops ``reg_ack`` and forgets the request. The core half of the handshake is reset through its own
+       synchronizer, and an access that the core had already taken completes in the core. Core registers, the
+       datapath and the banks are not affected.
+
+Minimum reset lengths follow from the synchronizer depths. ``rst_n`` must stay low for at least 4 ``clk`` cycles,
+which covers the two-flop synchronizer, the synchronous bank reset behind it and one cycle of margin. ``cfg_rst_n`` must
+stay low for at least 4 ``cfg_clk`` cycles (80 ns, which is 11 ``clk`` cycles), which covers the front end and the
+two-flop synchronizer that carries it into the core half of the handshake. A request may rise in the first cycle
+after either reset ends. It is taken as soon as the synchronized resets have released, because requests are taken by
+level.
+
+Floorplan
+---------
+
+The die is 2:1 with the long side east-west, and the core is sized for 54% starting utilization. The four SRAMs stand
+in the corners. The south pair is placed against the south edge and mirrored so that its pins face north. The north
+pair stands below a routing channel of 30 to 50 um along the north edge, with its pins facing south. The gap between
+the north SRAMs is at least 150 um wide between halos, and holds the register front end, bank controller and BIST
+registers under the north control pins. BIST data pins are spread over the north SRAMs and reach the gap through the
+channel.
+
+Data runs west to east through the middle band. The input registers and basis generator are at the west, with the
+fifth-order tap beside them. The taps form two rows along the band, with the regressor delay line running west to east
+between them. The sum tree and slicer sit between the rows at the middle of the array, so that no accumulator is more
+than about 0.6 mm from the slicer. The output registers sit beside the slicer, and the output port stage carries the
+hop to the east pins.
+
+Pins
+----
+
+West: symbol input and profile controls in carrier recovery's order (file ``pins/west.order``), with ``clk`` and
+``rst_n`` in the middle of the edge. East: outputs in the demapper's order (file ``pins/east.order``). North: register
+port, ``cfg_clk``, ``cfg_rst_n``, scan and BIST control over the centre gap, BIST data over the north SRAMs.
+
+Power grid
+----------
+
+Metal1 rails are joined to TopMetal1 straps running north-south by stacked vias, and the TopMetal1 straps are the
+block's supply pins for the top level's TopMetal2. Metal5 straps east-west form a macro grid over each SRAM and cross
+its Metal4 supply pins. No TopMetal2 is drawn in the block. Signals are routed on Metal1 to Metal5. The static drop
+stays within 3% of each rail at the workload's power.
+
+Clock structure
+---------------
+
+One ``clk`` tree drives every core register and the SRAM clock pins, which hang on the register tree rather than on a
+separate macro tree. Leaf clusters are limited to 8 sinks by the library's fanout limit. Clock gates are
+``sg13g2_slgcp_1`` cells behind the ``veq_clock_gate`` wrapper, with the test enable from ``scan_en``. The accumulator
+and coefficient gates open for an update, a swap or a load, and the staging gates for a prefetch, a swap or a save.
+
+Fanout
+------
+
+No register in the forward path or the update loop drives more than 16 loads, counted through buffers and inverters to
+logic inputs. The RTL clones the S1 input registers per consumer, ``m2`` three times, the multiplicand of every real
+multiply, the error signs once per accumulator, the step once per 16 shifter selects, and the swap and load strobes
+through registered fan-out trees that start early enough to arrive in time.
