@@ -120,12 +120,13 @@ Each tap product is a complex multiply rounded to 16 bits, and the equalized sam
 
 .. code-block:: text
 
-   p_j.i = sat(rnd(u_j.i*c_j.i - u_j.q*c_j.q, 8), 16)
+   p_j.i = rnd(u_j.i*c_j.i - u_j.q*c_j.q, 8)
    p_j.q = sat(rnd(u_j.i*c_j.q + u_j.q*c_j.i, 8), 16)
    y.i   = sat(rnd(sum over j of p_j.i, 3), 12)
    y.q   = sat(rnd(sum over j of p_j.q, 3), 12)
 
-The sums over ``j`` are exact (no intermediate saturation). The coefficient is the rounded top of the accumulator of
+The sums over ``j`` are exact (no intermediate saturation). The I part of a product always fits in 16 bits, and the Q
+part can overflow only at plus 32768 (all four operands at minus 2048), so only the Q part saturates. The coefficient is the rounded top of the accumulator of
 each component, ``c = sat(rnd(a, 6), 12)``.
 
 Pipeline
@@ -184,9 +185,9 @@ The slicer uses the parameter set of its own symbol: gain ``g``, constellation c
 
 .. code-block:: text
 
-   z = sat(rnd(y * g, 12), 16)
+   z = rnd(y * g, 12)
 
-Each axis then has ``K`` levels per sign, at nominal positions ``(2k + 1) * 256`` for ``k = 0 .. K - 1``.
+The result always lies between minus 32767 and plus 32751, so it needs no saturation. Each axis then has ``K`` levels per sign, at nominal positions ``(2k + 1) * 256`` for ``k = 0 .. K - 1``.
 
 .. list-table:: Constellation codes
    :header-rows: 1
@@ -300,7 +301,8 @@ four memories, so a row is eight slots: slot ``s`` is in memory ``s / 2`` (integ
 
 Row 0 slots from ``T`` to 7, the unused bits of row 1 and rows 2 and 3 are kept for firmware and never read by the
 bank controller. Loading a kernel sets each accumulator to the stored value times 4. Writing a kernel back stores
-``sat(rnd(a, 2), 16)`` of each accumulator.
+``sat(rnd(a, 2), 16)`` of each accumulator into slots 0 to ``T - 1`` of row 0 under the SRAM bit mask, so the other
+slots of the row are left as they were.
 
 Profile switch
 --------------
@@ -343,12 +345,14 @@ at S1, after a commit in the same cycle.
      - replaces the target, stays forced, notice counted from this flag
 
 A forced switch is the reload that follows clearing bypass. While ``CTRL.bypass`` is set, flags and frame starts are
-ignored. A valid symbol captured in a cycle in which ``bist_en`` is high sets the notice count of a pending switch to
-zero instead of advancing it, and a frame start captured in such a cycle is ignored. A switch is therefore taken only at
+ignored. A symbol is judged with the ``bist_en`` value of its own cycle on the pins. A valid symbol captured in a
+cycle in which ``bist_en`` is high sets the notice count of a pending switch to zero instead of advancing it, and a
+frame start captured in such a cycle is ignored. Flags are judged as usual during BIST. A switch is therefore taken only at
 a frame start at least 16 valid symbols after ``bist_en`` falls.
 
-A frame start that arrives with a switch pending but less than 16 valid symbols after the flag takes no switch and
-sets ``STATUS.short_notice``. The switch then waits for the next frame start.
+A frame start that arrives with a switch pending (forced or not) but less than 16 valid symbols after the flag takes
+no switch and sets ``STATUS.short_notice``. The switch then waits for the next frame start. A frame start in bypass,
+during BIST, or on the flag symbol itself never sets ``short_notice``.
 
 When the switch is committed, the bank controller has already read rows 0 and 1 of the target into the staging
 registers (one 32-bit register beside each tap) and into the inactive one of the two slicer parameter sets. When the
@@ -377,7 +381,7 @@ old profile, unless the accumulators held no profile.
      - the switch loads the new kernel and writes nothing back
 
 The accumulators hold a profile (``STATUS.kernel_valid``) from the swap of a switch until a core reset, setting
-bypass, or a rise of ``bist_en``. A write-back that has not reached the SRAM when ``bist_en`` rises is dropped.
+bypass, or a cycle with ``bist_en`` high. A write-back that has not reached the SRAM when ``bist_en`` rises is dropped.
 
 Bypass
 ------
@@ -390,8 +394,9 @@ Setting bypass takes effect with the next symbol captured at S1. If the accumula
 written back to row 0 of the committed profile, holding every update that landed before the bit was set, and
 ``STATUS.kernel_valid`` is cleared. A pending switch is cancelled.
 
-Clearing bypass arms a forced switch to ``CTRL.start_profile``, counted as a flag that arrives with the first valid
-symbol after the write. Symbols stay bypassed until the flagged symbol of that switch. The forced switch always loads
+Clearing bypass arms a forced switch to the ``start_profile`` written with it, and ``STATUS`` shows it pending at
+once. It counts as a flag that arrives with the first valid symbol after the write. That symbol is symbol 0 of the
+notice, a frame start on it takes no switch, and a real flag on it is judged after the forced one. Symbols stay bypassed until the flagged symbol of that switch. The forced switch always loads
 the kernel, even if it names the committed profile, and writes nothing back.
 
 Register access to the banks
