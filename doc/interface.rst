@@ -53,7 +53,7 @@ Ports
    * - ``out_valid``
      - out
      - 1
-     - an equalized symbol is on the outputs, 9 cycles after its input
+     - an equalized symbol is on the outputs, 11 cycles after its input
    * - ``out_frame_start``
      - out
      - 1

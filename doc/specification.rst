@@ -155,24 +155,35 @@ result at the end of cycle ``k - 1``. The pipeline never stalls.
      - ``v5``; every tap operand ``u_j``; the adapt bit
    * - S5
      - 4
-     - every tap product ``p_j``, using the coefficients held during cycle 4
+     - the four real products ``u.i*c.i``, ``u.q*c.q``, ``u.i*c.q`` and ``u.q*c.i`` of every tap, exact, using the
+       coefficients held during cycle 4
    * - S6
      - 5
-     - ``y``
+     - every tap product ``p_j``; partial sums of the ``p_j`` may start here
    * - S7
      - 6
-     - ``z``
+     - ``y``
    * - S8
      - 7
-     - decisions and error signs
+     - the gain products ``y*g``, exact
    * - S9
      - 8
+     - ``z``, ``|z|`` and its comparisons with the thresholds
+   * - S10
+     - 9
+     - decisions and error signs
+   * - S11
+     - 10
      - output registers; accumulator and coefficient update
 
-Outputs appear on the east pins in cycle 9, so the forward latency is 9 cycles for every profile and in bypass. The
-error of a symbol reaches the accumulators and coefficient registers at the end of cycle 8, so the update delay is 9
+Outputs appear on the east pins in cycle 11, so the forward latency is 11 cycles for every profile and in bypass. The
+error of a symbol reaches the accumulators and coefficient registers at the end of cycle 10, so the update delay is 11
 cycles. The coefficients used by a symbol that arrives in cycle ``t`` hold every update that landed at the end of cycle
-``t + 3`` or earlier. At full rate, symbol ``n + 5`` is the first that is multiplied with the update of symbol ``n``.
+``t + 3`` or earlier. At full rate, symbol ``n + 7`` is the first that is multiplied with the update of symbol ``n``.
+
+A complex multiply with rounding does not fit one cycle at the slow corner in this library (about 7.5 ns of logic
+against 6.7 ns available), and neither does the gain multiply with rounding, so each is split after its exact
+products. The two extra stages keep the latency within the limits of 13 cycles forward and 14 for the update.
 
 When ``out_valid`` is low, ``out_frame_start``, ``out_i``, ``out_q``, ``out_dec_i``, ``out_dec_q`` and
 ``out_profile`` are zero. Input fields other than ``in_valid`` are ignored in a cycle where ``in_valid`` is low.
@@ -249,7 +260,7 @@ Adaptation
 ----------
 
 Each component of each tap has an 18-bit accumulator. For a symbol that updates, with error signs ``s.i`` and ``s.q``,
-the operand ``u_j`` that the symbol itself used at S5, and the step ``step`` (0 to 15) of its parameter set:
+the operand ``u_j`` that the symbol itself was multiplied with at S5, and the step ``step`` (0 to 15) of its parameter set:
 
 .. code-block:: text
 
@@ -388,7 +399,7 @@ Bypass
 
 ``CTRL.bypass`` is set by a core reset. While it is set, every symbol captured at S1 is bypassed: its outputs are
 ``out_i = xi * 2`` and ``out_q = xq * 2`` (the input in the output format), both decisions are zero, ``out_profile``
-is zero, the latency stays 9 cycles, and the symbol does not adapt. Firmware owns the banks.
+is zero, the latency stays 11 cycles, and the symbol does not adapt. Firmware owns the banks.
 
 Setting bypass takes effect with the next symbol captured at S1. If the accumulators hold a profile, they are
 written back to row 0 of the committed profile, holding every update that landed before the bit was set, and

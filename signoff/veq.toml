@@ -1,0 +1,18 @@
+# Oloron-VEQ sign-off configuration
+include = "signoff/veq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/veq/results/1_synth.v"
+odb = "build/veq/results/6_final.odb"
+gds = "build/veq/results/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan chains and their ports are added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace every flip-flop and the chains are stitched by placement in the back end"
