@@ -17,7 +17,7 @@ OP_READ = 2
 OP_IDLE = 3
 OP_END = 15
 
-DRAIN_CYCLES = 9
+DRAIN_CYCLES = 11
 ADAPT_SETTLE_CYCLES = 3
 
 # Rough clk cycles of one register transfer, used only for the cycle budget
@@ -191,6 +191,15 @@ def base_kernel(rng, spread):
     return [(i + rng.randint(-spread, spread), q + rng.randint(-spread, spread)) for i, q in nominal]
 
 
+def expect_landing(writer, landed, before=None, later=None):
+    """Check the updates due around the latest swap edge, where the case places its gaps."""
+    seen = writer.model.swap_edges[-1]
+    expected = (landed, before, later)
+    if any(want is not None and want != got for want, got in zip(expected, seen)):
+        raise AssertionError(f"{writer.name}: updates on the swap edge, on the edge before and later are {seen}, "
+                             f"case expects {expected}")
+
+
 def error_rate(writer, first, count):
     pairs = [(output, levels) for output, levels in zip(writer.model.outputs, writer.sent) if not output.bypass]
     window = pairs[first:first + count] if first >= 0 else pairs[first:][:count]
@@ -304,18 +313,23 @@ def case_switch():
     writer.set_ctrl(adapt=1)
     traffic.run(200)
 
-    # No valid symbol five cycles before the flagged symbol, so nothing lands on the swap edge
+    # No valid symbol seven cycles before the flagged symbol, so nothing lands on the swap edge
     flagged = 5 + NOTICE
-    traffic.run(200, frames=[flagged], flags={5: 10}, gaps={flagged - 4: 1})
+    traffic.run(200, frames=[flagged], flags={5: 10}, gaps={flagged - 6: 1})
+    expect_landing(writer, False)
 
-    # Valid symbol five cycles before the flagged symbol and a gap after it
-    traffic.run(200, frames=[flagged], flags={5: 3}, gaps={flagged: 4})
+    # Valid symbol seven cycles before the flagged symbol and a gap after it
+    traffic.run(200, frames=[flagged], flags={5: 3}, gaps={flagged: 6})
+    expect_landing(writer, True, later=0)
 
     # Return home and run the cross constellations once more
     traffic.run(150, frames=[flagged], flags={5: 8}, gaps={40: 3, 41: 2})
     traffic.run(150, frames=[flagged], flags={5: 15}, frame_every=50)
     traffic.run(150, frames=[flagged], flags={5: 13})
-    traffic.run(150, frames=[flagged], flags={5: 1}, gaps={flagged - 5: 1})
+
+    # Nothing lands on the edge before the swap, and the next update lands on the swap edge
+    traffic.run(150, frames=[flagged], flags={5: 1}, gaps={flagged - 7: 1})
+    expect_landing(writer, True, before=False)
 
     # Write back the active kernel and read every row 0
     writer.set_ctrl(bypass=1)

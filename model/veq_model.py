@@ -273,6 +273,8 @@ class VeqModel:
         self.bank = [None] * SLOTS
         self.bist_en = 0
         self.outputs = []
+        # Updates due on each swap edge, on the edge before it and later
+        self.swap_edges = []
         self.reset()
 
     # Core reset, banks and pins keep their state
@@ -294,25 +296,30 @@ class VeqModel:
         self.history = [(0, 0)] * self.linear_taps
         self.v3_previous = (0, 0)
         self.pipeline = {}
+        self.update_edge = None
 
     # One clk cycle of the west pins
     def cycle(self, valid, frame_start=0, switch=0, profile=0, xi=0, xq=0, bist_en=0):
         now = self.now
         entering = self.pipeline.get(now - 3)
-        landing = self.pipeline.pop(now - 8, None)
+        landing = self.pipeline.pop(now - 10, None)
         swap = entering is not None and entering.flagged
 
         # Drop updates that would land at or after the swap edge
         if swap:
-            for age in range(4, 9):
+            dropped = 0
+            for age in range(4, 11):
                 older = self.pipeline.get(now - age)
                 if older is not None:
+                    dropped += older.update
                     older.update = False
+            self.swap_edges.append((landing is not None and landing.update, self.update_edge == now - 1, dropped))
             if landing is not None:
                 landing.update = False
 
         if landing is not None and landing.update:
             self.apply_update(landing)
+            self.update_edge = now
         if swap:
             self.swap()
         if entering is not None:

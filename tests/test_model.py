@@ -241,8 +241,8 @@ def load(model, profile, kernel, row1, spare=(0, 0)):
 IDENTITY = [(16384, 0)] + [(0, 0)] * 5
 
 
-def test_update_is_seen_five_symbols_later():
-    # QPSK at gain 4.0 and step 0, so symbol F adds (400, 400) to taps 0 to 2
+def test_update_is_seen_seven_symbols_later():
+    # QPSK at gain 4.0 and step 0, so flagged symbol 16 adds (400, 400) to taps 0 to 2 at the end of cycle 26
     model = VeqModel()
     load(model, 2, IDENTITY, [0x1000, 0, 0, 0])
     model.write(CTRL, 0x22)
@@ -251,12 +251,13 @@ def test_update_is_seen_five_symbols_later():
     model.drain()
     outputs = model.outputs
     assert [(o.out_i, o.out_q, o.profile, o.bypass) for o in outputs[:16]] == [(200, 0, 0, True)] * 16
-    assert [(o.out_i, o.out_q, o.dec_i, o.dec_q, o.profile) for o in outputs[16:21]] == [(200, 0, 0, 0, 2)] * 5
+    assert [(o.out_i, o.out_q, o.dec_i, o.dec_q, o.profile) for o in outputs[16:23]] == [(200, 0, 0, 0, 2)] * 7
     assert outputs[16].word() == 0x00000048000000C8
 
+    # Symbol 23 multiplies at the end of cycle 27 and sees only that update
     # Tap 0 becomes (1030, 6), taps 1 and 2 become (6, 6): 1609 + 9 + 9 and 9 + 9 + 9, then / 8
-    assert (outputs[21].out_i, outputs[21].out_q) == (203, 3)
-    assert outputs[21].word() == 0x00000008000030CB
+    assert (outputs[23].out_i, outputs[23].out_q) == (203, 3)
+    assert outputs[23].word() == 0x00000008000030CB
 
 
 def test_swap_drops_late_updates():
@@ -270,10 +271,11 @@ def test_swap_drops_late_updates():
     model.write(CTRL, 0x23)
     assert model.read(STATUS) == 0x30
 
-    # Symbols 16 to 34 land before the swap edge of symbol 40, 35 to 39 are dropped
+    # Symbols 16 to 32 land before the swap edge at the end of cycle 43, 33 to 39 are dropped
+    # Tap 0 holds 65536 + 17 * 25 = 65961 and 425, stored as 16490 and 106, third-order taps 17 stored as 4
     model.write(BANK_ADDR, 2 << 5)
     words = [model.read(BANK_DATA) for _ in range(8)]
-    assert words == [0x00774077, 0x00770077, 0x00770077, 0x00050005, 0x00050005, 0, 0xDEADBEEF, 0x01234567]
+    assert words == [0x006A406A, 0x006A006A, 0x006A006A, 0x00040004, 0x00040004, 0, 0xDEADBEEF, 0x01234567]
 
     # Symbols 40 to 59 update the new kernel, written back by setting bypass
     model.write(BANK_ADDR, 3 << 5)
