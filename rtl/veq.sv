@@ -300,7 +300,7 @@ module veq #(
 
   veq_bank u_bank (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (bank_rst_n),
     .scan_en         (scan_en),
     .mem_enable      (mem_enable),
     .mem_write       (mem_write),

@@ -143,7 +143,8 @@ module veq_bank (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset the capture enables with the bank controller, so that a read it still completes is also captured
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_enable_q <= '0;
     end else begin

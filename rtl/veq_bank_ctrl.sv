@@ -64,6 +64,7 @@ module veq_bank_ctrl #(
   logic         idle_window;
   logic [3:0]   age_q;
   logic         swap_in_flight;
+  logic         age_save;
   logic         age_writeback;
   logic         age_prefetch;
   logic         age_param;
@@ -79,6 +80,8 @@ module veq_bank_ctrl #(
   logic         save_early_q;
   logic         save_second_q;
   logic         save_third_q;
+  logic         save_fourth_q;
+  logic         save_fifth_q;
   logic         save_start;
 
   logic         prefetch_done_q;
@@ -122,12 +125,15 @@ module veq_bank_ctrl #(
   end
 
   // Time each step from the age
-  // The swap is at the end of age 3. A row 1 read at age 6 loads the parameter set at the end of age 9, after the
-  // last symbol that used the old set has left S9.
+  // The swap is at the end of age 3. The write-back loads the SRAM pins at the end of age 6 at the earliest, three
+  // edges after the swap, so that a core reset that asserted before the swap has reached the bank reset and stops it.
+  // A row 1 read at age 8 loads the parameter set at the end of age 11, after the last symbol that used the old set
+  // has left S11.
   assign swap_in_flight = commit | (age_q <= 4'd3);
-  assign age_writeback  = ~commit & age_q >= 4'd4;
-  assign age_prefetch   = ~commit & age_q >= 4'd5;
-  assign age_param      = ~commit & age_q >= 4'd6;
+  assign age_save       = ~commit & age_q >= 4'd4;
+  assign age_writeback  = ~commit & age_q >= 4'd6;
+  assign age_prefetch   = ~commit & age_q >= 4'd7;
+  assign age_param      = ~commit & age_q >= 4'd8;
 
   // Write the old kernel back after the swap
   always_ff @(posedge clk) begin
@@ -148,12 +154,12 @@ module veq_bank_ctrl #(
     end
   end
 
-  assign writeback_start = writeback_pending_q & age_writeback & ~idle_window;
+  assign writeback_start = writeback_pending_q & age_writeback & ~idle_window & rst_n;
 
   // Save the accumulators when bypass is set, after any swap in flight and its write-back
   assign save_request = save_pending_q | (bypass_set & (kernel_valid | swap_in_flight));
-  assign save_active  = save_early_q | save_second_q | save_third_q;
-  assign save_go      = save_request & age_writeback & (~writeback_pending_q | writeback_start) & ~save_active &
+  assign save_active  = save_early_q | save_second_q | save_third_q | save_fourth_q | save_fifth_q;
+  assign save_go      = save_request & age_save & (~writeback_pending_q | writeback_start) & ~save_active &
                         ~bist_pin;
 
   always_ff @(posedge clk) begin
@@ -162,15 +168,22 @@ module veq_bank_ctrl #(
       save_early_q   <= 1'b0;
       save_second_q  <= 1'b0;
       save_third_q   <= 1'b0;
+      save_fourth_q  <= 1'b0;
+      save_fifth_q   <= 1'b0;
     end else begin
       save_pending_q <= save_request & ~save_go & ~bist_pin;
       save_early_q   <= save_go;
       save_second_q  <= save_early_q;
       save_third_q   <= save_second_q;
+      save_fourth_q  <= save_third_q;
+      save_fifth_q   <= save_fourth_q;
     end
   end
 
-  assign save_start = save_third_q & ~idle_window;
+  // Write the saved kernel three edges after the staging registers took it
+  // The accumulators clear as soon as the core reset asserts, but the bank reset follows two or, with a metastable
+  // first stage, three edges later. Waiting that long means a save taken during the reset is never written back.
+  assign save_start = save_fifth_q & ~idle_window & rst_n;
 
   // Prefetch rows 0 and 1 of the pending target into staging and the inactive parameter set
   assign prefetch_busy   = row0_first_q | row1_first_q | stage_load_early_q | param_load_early_q;

@@ -68,7 +68,9 @@ module veq_switch_ctrl (
   assign notice_full = notice_q == 4'd15;
   assign frame       = in_valid & in_frame_start & ~ctrl_bypass & ~bist_en;
   assign commit      = frame & pending_q & notice_full;
-  assign short_frame = frame & pending_q & ~notice_full;
+
+  // A frame start on the symbol that carries the forced flag is on symbol 0 of its own notice, so it is not early
+  assign short_frame = frame & pending_q & ~notice_full & ~force_armed;
 
   // Then judge the flag against the state after that commit
   assign force_armed     = force_arm_q | bypass_clear;
@@ -89,6 +91,12 @@ module veq_switch_ctrl (
       next_pending = 1'b1;
       next_forced  = 1'b1;
       next_target  = in_switch ? in_profile : start_profile;
+      new_target   = 1'b1;
+    end else if (bypass_clear) begin
+      // Show the forced switch pending as soon as bypass clears, and count its notice from the first valid symbol
+      next_pending = 1'b1;
+      next_forced  = 1'b1;
+      next_target  = start_profile;
       new_target   = 1'b1;
     end else if (plain_flag) begin
       if (!next_pending) begin

@@ -1,0 +1,127 @@
+// Output registers
+module veq_output_stage (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        valid_s7,
+  input  logic        valid_s8,
+  input  logic        valid_s9,
+  input  logic        frame_start_s9,
+  input  logic [1:0]  bypass_s9,
+  input  logic [11:0] y_i_s7,
+  input  logic [11:0] y_q_s7,
+  input  logic [11:0] bypass_i_s9,
+  input  logic [11:0] bypass_q_s9,
+  input  logic [4:0]  decision_i_s10,
+  input  logic [4:0]  decision_q_s10,
+  input  logic [3:0]  profile,
+  output logic        out_valid,
+  output logic        out_frame_start,
+  output logic [11:0] out_i,
+  output logic [11:0] out_q,
+  output logic [4:0]  out_dec_i,
+  output logic [4:0]  out_dec_q,
+  output logic [3:0]  out_profile
+);
+
+  logic        clk_s8;
+  logic        clk_s9;
+  logic        clk_s10;
+  logic [11:0] y_i_s8;
+  logic [11:0] y_q_s8;
+  logic [11:0] y_i_s9;
+  logic [11:0] y_q_s9;
+  logic [11:0] sample_i_s10;
+  logic [11:0] sample_q_s10;
+  logic [3:0]  profile_s10;
+  logic        valid_s10;
+  logic        frame_start_s10;
+  logic [1:0]  sample_valid_s10;
+  logic        equalized_s10;
+
+  veq_clock_gate u_gate_s8 (
+    .clk         (clk),
+    .enable      (valid_s7),
+    .test_enable (scan_en),
+    .gated_clk   (clk_s8)
+  );
+
+  veq_clock_gate u_gate_s9 (
+    .clk         (clk),
+    .enable      (valid_s8),
+    .test_enable (scan_en),
+    .gated_clk   (clk_s9)
+  );
+
+  veq_clock_gate u_gate_s10 (
+    .clk         (clk),
+    .enable      (valid_s9),
+    .test_enable (scan_en),
+    .gated_clk   (clk_s10)
+  );
+
+  // Carry the equalized sample beside the slicer
+  always_ff @(posedge clk_s8) begin
+    y_i_s8 <= y_i_s7;
+    y_q_s8 <= y_q_s7;
+  end
+
+  always_ff @(posedge clk_s9) begin
+    y_i_s9 <= y_i_s8;
+    y_q_s9 <= y_q_s8;
+  end
+
+  // Choose the equalized or the bypassed sample, and take the profile of the symbol
+  always_ff @(posedge clk_s10) begin
+    sample_i_s10 <= bypass_s9[0] ? bypass_i_s9 : y_i_s9;
+    sample_q_s10 <= bypass_s9[1] ? bypass_q_s9 : y_q_s9;
+    profile_s10 <= profile;
+  end
+
+  // Register valid, frame start and the output selects
+  // Sample valid copies 0 and 1 drive out_i and out_q, and the equalized bit the decisions and the profile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_s10 <= 1'b0;
+      frame_start_s10 <= 1'b0;
+      equalized_s10 <= 1'b0;
+    end else begin
+      valid_s10 <= valid_s9;
+      frame_start_s10 <= valid_s9 & frame_start_s9;
+      equalized_s10 <= valid_s9 & ~bypass_s9[0];
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_sample_valid
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sample_valid_s10[k] <= 1'b0;
+      end else begin
+        sample_valid_s10[k] <= valid_s9;
+      end
+    end
+  end
+
+  // Drive the east pins, with zero in an empty cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_frame_start <= 1'b0;
+      out_i <= '0;
+      out_q <= '0;
+      out_dec_i <= '0;
+      out_dec_q <= '0;
+      out_profile <= '0;
+    end else begin
+      out_valid <= valid_s10;
+      out_frame_start <= frame_start_s10;
+      out_i <= sample_i_s10 & {12{sample_valid_s10[0]}};
+      out_q <= sample_q_s10 & {12{sample_valid_s10[1]}};
+      out_dec_i <= decision_i_s10 & {5{equalized_s10}};
+      out_dec_q <= decision_q_s10 & {5{equalized_s10}};
+      out_profile <= profile_s10 & {4{equalized_s10}};
+    end
+  end
+
+endmodule

@@ -1,0 +1,397 @@
+// Kernel tap
+module veq_tap (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        valid_s3,
+  input  logic        valid_s4,
+  input  logic        valid_s5,
+  input  logic        valid_s6,
+  input  logic        valid_s7,
+  input  logic        valid_s8,
+  input  logic        valid_s9,
+  input  logic [11:0] operand_i_next,
+  input  logic [11:0] operand_q_next,
+  output logic [15:0] product_i_next,
+  output logic [15:0] product_q_next,
+  output logic [11:0] regressor_i_s9,
+  output logic [11:0] regressor_q_s9,
+  input  logic        error_i_negative,
+  input  logic        error_q_negative,
+  input  logic [3:0]  step_next,
+  input  logic        update_next,
+  input  logic        swap_s2,
+  input  logic        stage_open,
+  input  logic        stage_load_early,
+  input  logic        capture_early,
+  input  logic [31:0] stage_data,
+  output logic [31:0] stage_q
+);
+
+  logic                     clk_operand;
+  logic                     clk_product;
+  logic                     clk_regressor_s6;
+  logic                     clk_regressor_s7;
+  logic                     clk_regressor_s8;
+  logic                     clk_regressor_s9;
+  logic                     clk_term;
+  logic                     clk_kernel;
+  logic                     clk_stage;
+  logic [1:0][11:0]         operand_i_s4;
+  logic [1:0][11:0]         operand_q_s4;
+  logic [23:0]              product_ii_s5;
+  logic [23:0]              product_qq_s5;
+  logic [23:0]              product_iq_s5;
+  logic [23:0]              product_qi_s5;
+  logic [11:0]              regressor_i_s5;
+  logic [11:0]              regressor_q_s5;
+  logic [11:0]              regressor_i_s6;
+  logic [11:0]              regressor_q_s6;
+  logic [11:0]              regressor_i_s7;
+  logic [11:0]              regressor_q_s7;
+  logic [11:0]              regressor_i_s8;
+  logic [11:0]              regressor_q_s8;
+  logic [3:0][3:0]          step_s9;
+  logic signed [13:0]       sum;
+  logic signed [13:0]       difference;
+  logic [3:0][13:0]         candidate;
+  logic [3:0][14:0]         term_s10;
+  logic [1:0]               error_for_i_s10;
+  logic [1:0]               error_for_q_s10;
+  logic                     kernel_open;
+  logic [3:0]               swap_s3;
+  logic [1:0]               stage_load;
+  logic [1:0]               stage_capture;
+  logic signed [17:0]       accumulator_i;
+  logic signed [17:0]       accumulator_q;
+  logic [1:0][11:0]         coefficient_i;
+  logic [1:0][11:0]         coefficient_q;
+  logic [14:0]              term_i;
+  logic [14:0]              term_q;
+  logic signed [18:0]       accumulator_i_sum;
+  logic signed [18:0]       accumulator_q_sum;
+  logic signed [18:0]       coefficient_i_sum;
+  logic signed [18:0]       coefficient_q_sum;
+  logic signed [17:0]       accumulator_i_update;
+  logic signed [17:0]       accumulator_q_update;
+  logic signed [17:0]       accumulator_i_next;
+  logic signed [17:0]       accumulator_q_next;
+  logic signed [11:0]       coefficient_i_next;
+  logic signed [11:0]       coefficient_q_next;
+  logic signed [16:0]       swap_i_sum;
+  logic signed [16:0]       swap_q_sum;
+  logic signed [18:0]       capture_i_sum;
+  logic signed [18:0]       capture_q_sum;
+  logic [31:0]              stage_next;
+
+  // Gate the operand, product, regressor and term stages on the travelling valid
+  veq_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (valid_s3),
+    .test_enable (scan_en),
+    .gated_clk   (clk_operand)
+  );
+
+  veq_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (valid_s4),
+    .test_enable (scan_en),
+    .gated_clk   (clk_product)
+  );
+
+  veq_clock_gate u_gate_regressor_s6 (
+    .clk         (clk),
+    .enable      (valid_s5),
+    .test_enable (scan_en),
+    .gated_clk   (clk_regressor_s6)
+  );
+
+  veq_clock_gate u_gate_regressor_s7 (
+    .clk         (clk),
+    .enable      (valid_s6),
+    .test_enable (scan_en),
+    .gated_clk   (clk_regressor_s7)
+  );
+
+  veq_clock_gate u_gate_regressor_s8 (
+    .clk         (clk),
+    .enable      (valid_s7),
+    .test_enable (scan_en),
+    .gated_clk   (clk_regressor_s8)
+  );
+
+  veq_clock_gate u_gate_regressor_s9 (
+    .clk         (clk),
+    .enable      (valid_s8),
+    .test_enable (scan_en),
+    .gated_clk   (clk_regressor_s9)
+  );
+
+  veq_clock_gate u_gate_term (
+    .clk         (clk),
+    .enable      (valid_s9),
+    .test_enable (scan_en),
+    .gated_clk   (clk_term)
+  );
+
+  // Gate the kernel on an update or a swap, and the staging register on a load, save or swap
+  veq_clock_gate u_gate_kernel (
+    .clk         (clk),
+    .enable      (kernel_open),
+    .test_enable (scan_en),
+    .gated_clk   (clk_kernel)
+  );
+
+  veq_clock_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (stage_open),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage)
+  );
+
+  // Register the operand once per real multiply
+  // Entry 0 of the I operand feeds u.i*c.i and entry 1 u.i*c.q. Entry 0 of the Q operand feeds u.q*c.q and
+  // entry 1 u.q*c.i.
+  (* keep *)
+  always_ff @(posedge clk_operand) begin
+    operand_i_s4[0] <= operand_i_next;
+    operand_i_s4[1] <= operand_i_next;
+    operand_q_s4[0] <= operand_q_next;
+    operand_q_s4[1] <= operand_q_next;
+  end
+
+  // Form the four real products exactly
+  always_ff @(posedge clk_product) begin
+    product_ii_s5 <= $signed(operand_i_s4[0]) * $signed(coefficient_i[0]);
+    product_qq_s5 <= $signed(operand_q_s4[0]) * $signed(coefficient_q[0]);
+    product_iq_s5 <= $signed(operand_i_s4[1]) * $signed(coefficient_q[1]);
+    product_qi_s5 <= $signed(operand_q_s4[1]) * $signed(coefficient_i[1]);
+    regressor_i_s5 <= operand_i_s4[0];
+    regressor_q_s5 <= operand_q_s4[0];
+  end
+
+  // Round the tap product by 8 bits
+  // The real part always fits 16 bits. The imaginary part reaches 32768 only when both of its products are 2^22,
+  // which needs all four factors at -2048, so that case is decoded from the top two bits of each product.
+  always_comb begin
+    product_i_next = 16'(($signed(product_ii_s5) - $signed(product_qq_s5) + 25'sd128) >>> 8);
+    if (product_iq_s5[23:22] == 2'b01 && product_qi_s5[23:22] == 2'b01) begin
+      product_q_next = 16'h7fff;
+    end else begin
+      product_q_next = 16'(($signed(product_iq_s5) + $signed(product_qi_s5) + 25'sd128) >>> 8);
+    end
+  end
+
+  // Delay the regressor to the update
+  always_ff @(posedge clk_regressor_s6) begin
+    regressor_i_s6 <= regressor_i_s5;
+    regressor_q_s6 <= regressor_q_s5;
+  end
+
+  always_ff @(posedge clk_regressor_s7) begin
+    regressor_i_s7 <= regressor_i_s6;
+    regressor_q_s7 <= regressor_q_s6;
+  end
+
+  always_ff @(posedge clk_regressor_s8) begin
+    regressor_i_s8 <= regressor_i_s7;
+    regressor_q_s8 <= regressor_q_s7;
+  end
+
+  always_ff @(posedge clk_regressor_s9) begin
+    regressor_i_s9 <= regressor_i_s8;
+    regressor_q_s9 <= regressor_q_s8;
+  end
+
+  // Register the step once per shifted term
+  (* keep *)
+  always_ff @(posedge clk_regressor_s9) begin
+    step_s9[0] <= step_next;
+    step_s9[1] <= step_next;
+    step_s9[2] <= step_next;
+    step_s9[3] <= step_next;
+  end
+
+  // Form the four terms that the error signs choose from, and round each by the step
+  // Each term keeps one guard bit below the step, which the update adds as a carry.
+  always_comb begin
+    sum = 14'($signed(regressor_i_s9)) + 14'($signed(regressor_q_s9));
+    difference = 14'($signed(regressor_i_s9)) - 14'($signed(regressor_q_s9));
+    candidate[0] = sum;
+    candidate[1] = -sum;
+    candidate[2] = difference;
+    candidate[3] = -difference;
+  end
+
+  always_ff @(posedge clk_term) begin
+    for (int k = 0; k < 4; k++) begin
+      term_s10[k] <= $signed({candidate[k], 1'b0}) >>> step_s9[k];
+    end
+  end
+
+  // Register the error signs once per accumulator
+  // Bit 0 of an error pair is the sign of the I error and bit 1 that of the Q error.
+  (* keep *)
+  always_ff @(posedge clk_term) begin
+    error_for_i_s10 <= {error_q_negative, error_i_negative};
+    error_for_q_s10 <= {error_q_negative, error_i_negative};
+  end
+
+  // Open the kernel gate for the update or swap of the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kernel_open <= 1'b0;
+    end else begin
+      kernel_open <= update_next | swap_s2;
+    end
+  end
+
+  // Fan out the swap for the edge at which the flagged symbol enters S4
+  // Swap copies 0 and 1 select the I half and copies 2 and 3 the Q half.
+  for (genvar k = 0; k < 4; k++) begin : g_swap_s3
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        swap_s3[k] <= 1'b0;
+      end else begin
+        swap_s3[k] <= swap_s2;
+      end
+    end
+  end
+
+  // Fan out the staging load and the capture of a save or swap, one copy per staging half
+  for (genvar k = 0; k < 2; k++) begin : g_stage_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_load[k] <= 1'b0;
+        stage_capture[k] <= 1'b0;
+      end else begin
+        stage_load[k] <= stage_load_early;
+        stage_capture[k] <= capture_early;
+      end
+    end
+  end
+
+  // Choose the sign-error terms s.i*u.i + s.q*u.q and s.q*u.i - s.i*u.q
+  always_comb begin
+    case (error_for_i_s10)
+      2'b00: term_i = term_s10[0];
+      2'b01: term_i = term_s10[3];
+      2'b10: term_i = term_s10[2];
+      default: term_i = term_s10[1];
+    endcase
+    case (error_for_q_s10)
+      2'b00: term_q = term_s10[2];
+      2'b01: term_q = term_s10[0];
+      2'b10: term_q = term_s10[1];
+      default: term_q = term_s10[3];
+    endcase
+  end
+
+  // Accumulate the rounded terms, and round the new sums to the coefficients in parallel
+  always_comb begin
+    accumulator_i_sum = accumulate(accumulator_i, term_i, 19'sd0);
+    accumulator_q_sum = accumulate(accumulator_q, term_q, 19'sd0);
+    coefficient_i_sum = accumulate(accumulator_i, term_i, 19'sd32);
+    coefficient_q_sum = accumulate(accumulator_q, term_q, 19'sd32);
+  end
+
+  // Round the staged kernel to the coefficients and the accumulators to the staging width
+  always_comb begin
+    swap_i_sum = $signed(stage_q[15:0]) + 17'sd8;
+    swap_q_sum = $signed(stage_q[31:16]) + 17'sd8;
+    capture_i_sum = accumulator_i + 19'sd2;
+    capture_q_sum = accumulator_q + 19'sd2;
+  end
+
+  // Select the swap or the update
+  // The swap select is split over two copies per half to keep each under 16 loads.
+  always_comb begin
+    accumulator_i_update = saturate_18(accumulator_i_sum);
+    accumulator_q_update = saturate_18(accumulator_q_sum);
+    accumulator_i_next[17:3] = swap_s3[0] ? stage_q[15:1] : accumulator_i_update[17:3];
+    accumulator_i_next[2:0] = swap_s3[1] ? {stage_q[0], 2'b00} : accumulator_i_update[2:0];
+    coefficient_i_next = swap_s3[1] ? saturate_12(13'(swap_i_sum >>> 4)) : saturate_12(13'(coefficient_i_sum >>> 6));
+    accumulator_q_next[17:3] = swap_s3[2] ? stage_q[31:17] : accumulator_q_update[17:3];
+    accumulator_q_next[2:0] = swap_s3[3] ? {stage_q[16], 2'b00} : accumulator_q_update[2:0];
+    coefficient_q_next = swap_s3[3] ? saturate_12(13'(swap_q_sum >>> 4)) : saturate_12(13'(coefficient_q_sum >>> 6));
+  end
+
+  // Update or swap the kernel, with the coefficients once per real multiply
+  // Copy 0 of a coefficient feeds the real part of the product and copy 1 the imaginary part.
+  always_ff @(posedge clk_kernel or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator_i <= '0;
+      accumulator_q <= '0;
+    end else begin
+      accumulator_i <= accumulator_i_next;
+      accumulator_q <= accumulator_q_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_kernel or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient_i <= '0;
+      coefficient_q <= '0;
+    end else begin
+      coefficient_i[0] <= coefficient_i_next;
+      coefficient_i[1] <= coefficient_i_next;
+      coefficient_q[0] <= coefficient_q_next;
+      coefficient_q[1] <= coefficient_q_next;
+    end
+  end
+
+  // Load the staging register, or capture the rounded accumulators on a save or swap
+  // The two selects are separate registers so that each drives one input per bit.
+  always_comb begin
+    stage_next[15:0] = (stage_data[15:0] & {16{stage_load[0]}}) | (saturate_16(18'(capture_i_sum >>> 2)) & {16{stage_capture[0]}});
+    stage_next[31:16] = (stage_data[31:16] & {16{stage_load[1]}}) | (saturate_16(18'(capture_q_sum >>> 2)) & {16{stage_capture[1]}});
+  end
+
+  always_ff @(posedge clk_stage) begin
+    stage_q <= stage_next;
+  end
+
+  // Add a rounded term, whose guard bit is the carry of the rounding, plus an offset
+  function automatic logic signed [18:0] accumulate(
+    input logic signed [17:0] accumulator,
+    input logic [14:0]        term,
+    input logic signed [18:0] offset
+  );
+    return accumulator + 19'($signed(term[14:1])) + $signed({18'd0, term[0]}) + offset;
+  endfunction
+
+  // Saturate to 18, 16 and 12 bits
+  function automatic logic signed [17:0] saturate_18(input logic signed [18:0] value);
+    if (value > 19'sd131071) begin
+      return 18'sd131071;
+    end
+    if (value < -19'sd131072) begin
+      return -18'sd131072;
+    end
+    return value[17:0];
+  endfunction
+
+  function automatic logic signed [15:0] saturate_16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'sd32767;
+    end
+    if (value < -18'sd32768) begin
+      return -16'sd32768;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic signed [11:0] saturate_12(input logic signed [12:0] value);
+    if (value > 13'sd2047) begin
+      return 12'sd2047;
+    end
+    if (value < -13'sd2048) begin
+      return -12'sd2048;
+    end
+    return value[11:0];
+  endfunction
+
+endmodule
