@@ -1,0 +1,140 @@
+# Oloron-VEQ block build
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_JSON ?= design.json
+WORK_HOME ?= build/veq
+export FLOW_HOME DESIGN_JSON
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME)
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/veq/base
+KEYS = $(WORK_HOME)/keys
+SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+COMMON = flow/config.mk constraints/veq.sdc
+
+.PHONY: synth floorplan place ci-place cts route finish eco check-floorplan clean FORCE
+.DEFAULT_GOAL := place
+
+# Write a stage key from the previous key and the stage's inputs, touching it only when their content changes,
+# so that a fresh checkout with new dates reruns nothing
+define write_key
+	@mkdir -p $(KEYS)
+	@new=$$( { for input in $(2) $(3); do echo "$$input"; cat "$$input"; done; } | sha256sum | cut -c1-64 ); \
+	if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$new" ]; then echo "$$new" > $(1); echo "Inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+# Run one ORFS step when its key or the previous database is newer than its database
+# $(1) step, $(2) previous step, $(3) inputs of the step
+define step
+$(KEYS)/$(1).key: $(if $(2),$(KEYS)/$(2).key) FORCE
+	$$(call write_key,$$@,$(if $(2),$(KEYS)/$(2).key),$(3))
+
+$(RESULTS)/$(1).odb: $(KEYS)/$(1).key $(if $(2),$(RESULTS)/$(2).odb)
+	$$(ORFS) do-$(1)
+endef
+
+# Copy the SRAM views with the output capacitance limit in picofarads. The kit states 6.4e-14 in a library
+# whose unit is 1 pF, so the resizer refuses every load on A_DOUT (RSZ-0169).
+SRAM_VIEWS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(WORK_HOME)/kit/RM_IHPSG13_1P_64x64_c2_bm_bist_$(corner).lib)
+
+$(WORK_HOME)/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	@! grep -n 'max_capacitance.*e-1[0-9]' $@
+
+# Synthesis
+$(KEYS)/1_2_yosys.key: $(SRAM_VIEWS) FORCE
+	$(call write_key,$@,,$(DESIGN_JSON) $(SOURCES) $(COMMON) $(SRAM_VIEWS) flow/synth.mk flow/synth.tcl)
+
+$(RESULTS)/1_2_yosys.v: $(KEYS)/1_2_yosys.key
+	$(ORFS) do-yosys
+	@cat $(WORK_HOME)/reports/ihp-sg13g2/veq/base/synth_cells.txt
+
+# Scan flops
+$(KEYS)/1_synth.key: $(KEYS)/1_2_yosys.key FORCE
+	$(call write_key,$@,$(KEYS)/1_2_yosys.key,flow/scan_replace.tcl)
+
+$(RESULTS)/1_synth.odb: $(KEYS)/1_synth.key $(RESULTS)/1_2_yosys.v
+	$(ORFS) run RUN_SCRIPT=flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_synth
+
+synth: $(RESULTS)/1_synth.odb
+
+# Floorplan, macros, pins, rows and power grid
+$(eval $(call step,2_1_floorplan,1_synth,$(COMMON) flow/floorplan.mk flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl))
+$(eval $(call step,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl flow/pins.tcl pins/west.order pins/east.order))
+$(eval $(call step,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/tapcell.tcl))
+$(eval $(call step,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl))
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_4_floorplan_pdn.odb
+	$(ORFS) do-2_floorplan do-2_floorplan.sdc
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Placement, with the scan chains stitched after global placement
+$(eval $(call step,3_1_place_gp_skip_io,2_4_floorplan_pdn,$(COMMON) flow/place.mk))
+$(eval $(call step,3_2_place_iop,3_1_place_gp_skip_io,))
+$(eval $(call step,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl))
+$(eval $(call step,3_4_place_resized,3_3_place_gp,flow/global_connect.tcl))
+$(eval $(call step,3_5_place_dp,3_4_place_resized,))
+
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
+	$(ORFS) do-3_place do-3_place.sdc
+
+place: $(RESULTS)/3_place.odb
+
+# Stop after global placement, then hold the database to both modes' constraints and to the floorplan
+ci-place: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=flow/ci_check.tcl RUN_LOG_NAME_STEM=3_3_check_func VEQ_MODE=func VEQ_FREE_SCAN_ENABLE=0
+	$(ORFS) run RUN_SCRIPT=flow/ci_check.tcl RUN_LOG_NAME_STEM=3_3_check_shift VEQ_MODE=shift VEQ_FREE_SCAN_ENABLE=0
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+
+# Clock tree, routing and finishing (not run yet)
+$(eval $(call step,4_1_cts,3_5_place_dp,$(COMMON) flow/cts.mk flow/post_cts.tcl))
+
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb
+
+cts: $(RESULTS)/4_1_cts.odb
+	$(ORFS) do-4_cts
+
+route: cts
+	$(ORFS) do-route
+
+finish: route
+	$(ORFS) do-finish
+
+eco:
+	@echo "No ECO script is defined for this design yet"
+	@exit 1
+
+# Floorplan and scan targets on a placed database
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+check-floorplan:
+	CHECK_ODB=$(CHECK_ODB) CHECK_FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb \
+	  openroad -no_init -no_splash -threads 8 -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(WORK_HOME)
+
+# Model, cases and bench
+.PHONY: cases check-cases model-test bench early ci
+
+cases:
+	python3 model/gen_cases.py
+
+# Regenerate the cases and fail if the committed ones differ
+check-cases: cases
+	git diff --exit-code --stat -- tests/cases
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+bench:
+	signoff run signoff/veq.toml --only lock,design,bench --out build/signoff/bench -j 4
+
+# Constraints and taps of the placed database, before routing
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/veq.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j 4
+
+# Everything that CI runs
+ci: model-test check-cases bench ci-place early
