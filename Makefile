@@ -81,7 +81,12 @@ $(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
 	$(ORFS) do-3_place do-3_place.sdc
 
-place: $(RESULTS)/3_place.odb
+# Repair setup at placement, so that placed timing reflects sized cells
+$(eval $(call step,3_6_place_repair_timing,3_5_place_dp,))
+
+$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb
+
+place: $(RESULTS)/3_6_place_repair_timing.odb
 
 # Stop after global placement, then hold the database to both modes' constraints and to the floorplan
 ci-place: $(RESULTS)/3_3_place_gp.odb
@@ -130,7 +135,7 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 bench:
-	signoff run signoff/veq.toml --only lock,design,bench --out build/signoff/bench -j 4
+	signoff run signoff/veq.toml --only lock,design,bench,mutants --out build/signoff/bench -j 4
 
 # Constraints and taps of the placed database, before routing
 early: $(RESULTS)/3_3_place_gp.odb
