@@ -61,21 +61,21 @@ foreach pin [get_pins -hierarchical */D] {
     continue
   }
   set slack [get_property [lindex $path 0] slack]
-  set key [format "S%02d %s" $stage $loop]
-  if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
-    dict set worst $key $slack
+  set key [format "S%02d" $stage]
+  if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+    dict set worst $key [list $slack $loop $inst_name]
   }
 }
 
 # Write the table and judge the spread, leaving out the input port stage
 set report [open $::env(STAGE_REPORT) w]
-puts $report [format "%-6s %-8s %10s" stage loop "slack_ns"]
+puts $report [format "%-6s %10s  %-8s %s" stage "slack_ns" loop "worst register"]
 set low 1e9
 set high -1e9
 foreach key [lsort [dict keys $worst]] {
-  lassign $key stage loop
-  set slack [dict get $worst $key]
-  puts $report [format "%-6s %-8s %10.3f" S[scan [string range $stage 1 end] %d] $loop $slack]
+  set stage $key
+  lassign [dict get $worst $key] slack loop inst_name
+  puts $report [format "%-6s %10.3f  %-8s %s" S[scan [string range $stage 1 end] %d] $slack $loop $inst_name]
   if {$stage ne "S01"} {
     set low [expr {min($low, $slack)}]
     set high [expr {max($high, $slack)}]

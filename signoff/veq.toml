@@ -7,6 +7,15 @@ synth = "build/veq/results/1_synth.v"
 odb = "build/veq/results/6_final.odb"
 gds = "build/veq/results/6_final.gds"
 
+# Functional mode first, then scan shift; the SDC picks its mode from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/veq.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/veq.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
