@@ -82,7 +82,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
 	$(ORFS) do-3_place do-3_place.sdc
 
 # Repair setup at placement, so that placed timing reflects sized cells
-$(eval $(call step,3_6_place_repair_timing,3_5_place_dp,))
+$(eval $(call step,3_6_place_repair_timing,3_5_place_dp,flow/place.mk flow/place_repair.tcl))
 
 $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb
 

@@ -1,0 +1,10 @@
+# Setup repair after placement
+
+# Repair again with a margin, because placement parasitics read about half a nanosecond better than global routing
+log_cmd estimate_parasitics -placement
+log_cmd repair_timing -setup -setup_margin 0.15 -repair_tns 100
+
+# Legalize the new and resized cells
+detailed_placement
+log_cmd estimate_parasitics -placement
+report_worst_slack -max
