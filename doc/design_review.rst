@@ -24,7 +24,7 @@ state at the commit named in the README.
      - Nine stages of about one rounded, saturated multiply or one saturating multi-operand add each, Booth-recoded
        multiplies, rounding as a tree row, no bare copy stage.
      - Per-stage slack table at placement, then on the routed design (``scripts/stage_slack.tcl``).
-     - open
+     - open (placement table passes)
    * - R2
      - high
      - One set of slicer parameters swapped at one instant but used in two stages, so one symbol per switch was sliced
@@ -32,14 +32,14 @@ state at the commit named in the README.
      - Two parameter sets and a set-select tag carried by each symbol. Gain, regions, step and ``out_profile`` use
        their own symbol's set.
      - Bench run ``switch`` compares every symbol around each switch with the model, square and cross.
-     - open
+     - closed
    * - R3
      - high
      - Accumulator clock gates that opened only on adaptation missed the swap edge with adaptation off or with a
        valid gap, so the new frame ran on the old kernel.
      - Accumulator and coefficient gates open on an update or a swap. Staging gates open on a load, a save or a swap.
      - Bench run ``switch``: switches with adaptation disabled and with an ``in_valid`` gap at the swap edge.
-     - open
+     - closed
    * - R4
      - high
      - Leaving bypass after reset with start profile 0 was a switch to the active profile, so nothing was loaded and
@@ -48,7 +48,7 @@ state at the commit named in the README.
        ``STATUS.kernel_valid`` records whether the accumulators hold a profile.
      - Bench run ``bringup``: bypass cleared with start profile 0 and with profile 5, outputs against the model,
        banks read back.
-     - open
+     - closed
    * - R5
      - high
      - A flag in the cycles between a committed switch and its swap replaced the switch or was judged against the
@@ -57,7 +57,7 @@ state at the commit named in the README.
        against the pending target or the committed profile.
      - Bench run ``switch``: A to B to A with the second flag 0 to 4 symbols after the frame start, and the shortest
        notice.
-     - open
+     - closed
    * - R6
      - high
      - A core reset cleared the acknowledge of a finished bank write while the request was still high, so the write
@@ -66,7 +66,7 @@ state at the commit named in the README.
        taken during a core reset. A bank access cut by a reset is acknowledged and reads zero.
      - Bench run ``regreset``: each reset alone and both together in every cycle of a transfer, and an access in the
        first cycle after each reset.
-     - open
+     - closed
    * - R7
      - high
      - The planned clones still drove up to 552 loads (swap strobe), 40 (S2 result) and 24 to 28 (sign, step,
@@ -80,7 +80,7 @@ state at the commit named in the README.
        re-enabled.
      - Regressors travel with their symbol. Each symbol samples adaptation as it enters S4.
      - Bench run ``adapt``: adaptation toggled in mid-traffic and random ``in_valid`` gaps, against the model.
-     - open
+     - closed
    * - R9
      - medium
      - The error sign travelled about 1.4 mm inside S8 and the fifth-order result up to 1 mm inside S4.
@@ -95,7 +95,7 @@ state at the commit named in the README.
      - Control pins over a centre gap of at least 150 um, BIST data pins over the north SRAMs through a 30 to 50 um
        channel.
      - Global-route congestion map and ``scripts/check_floorplan.tcl`` (gap width and pin sides).
-     - open
+     - open (gap checked, no route yet)
    * - R11
      - medium
      - Metal5 straps run parallel to the Metal1 rails, so they joined no rail.
@@ -108,14 +108,14 @@ state at the commit named in the README.
      - Two BIST register stages with the first seen by the bank controller, switches held while ``bist_en`` is high,
        ``kernel_valid`` cleared.
      - Bench runs ``bisttraffic`` and ``bistport``.
-     - open
+     - closed
    * - R13
      - low
      - An asynchronous reset of the registers that drive the SRAM pins could move an address or enable inside the
        macro's setup or hold window.
      - Those registers have no reset.
      - Bench run ``corereset``: a core reset in each cycle of a bank write and of a write-back.
-     - open
+     - closed
    * - R14
      - high
      - The bank controller was cleared asynchronously, so its address and write enable could fall at different times
@@ -124,7 +124,7 @@ state at the commit named in the README.
        synchronized in assertion as well as release. Staging and write data have no reset.
      - Bench run ``corereset`` (slot holds old or new value whole, no other slot changes), and the structure of the
        reset tree in the netlist.
-     - open
+     - closed
    * - R15
      - medium
      - A flag back to the committed profile while another switch was pending reloaded the stale stored kernel, and a
@@ -134,7 +134,7 @@ state at the commit named in the README.
        it.
      - Bench run ``switch``: cancel and repeated-flag cases against the model, and the flag table in the model's unit
        tests.
-     - open
+     - closed
    * - R16
      - medium
      - A config reset during a register write could clear the request fields while the core still saw the
@@ -142,4 +142,4 @@ state at the commit named in the README.
      - The request-field registers have no reset and stay stable through the minimum reset length. The config reset
        reaches the core half through a synchronizer that is synchronous in assertion and release.
      - Bench run ``regreset``: config reset in every cycle of a register write, then every register read back.
-     - open
+     - closed

@@ -165,7 +165,7 @@ result at the end of cycle ``k - 1``. The pipeline never stalls.
      - ``y``
    * - S8
      - 7
-     - the gain products ``y*g``, exact
+     - the gain products ``y*g``, exact in every bit that can reach ``z``
    * - S9
      - 8
      - ``z``, ``|z|`` and its comparisons with the thresholds
@@ -473,7 +473,9 @@ the SRAM pins, the staging registers and the bank write data have no reset.
    * - ``rst_n`` alone
      - Every core register except the core half of the register handshake is cleared. ``CTRL`` returns to bypass with
        adaptation off and start profile 0. The SRAM contents are kept. A write-back under way when the reset asserts either completes whole or does not
-       start. The outputs are zero.
+       start, and one that would follow a save or swap within three cycles of the reset is dropped, so row 0 keeps
+       its whole old value. A save strobe raised in the cycles before the bank reset catches up is ignored by the
+       datapath, which is already in reset. The outputs are zero.
        A register request that arrives during the reset waits, unacknowledged, until the reset ends. An access already
        taken completes with its own data. A bank access cut by the reset is acknowledged, reads zero, and either
        reached the SRAM whole or not at all. No access is performed twice.

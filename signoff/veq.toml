@@ -3,9 +3,9 @@ include = "signoff/veq.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/veq/results/1_synth.v"
-odb = "build/veq/results/6_final.odb"
-gds = "build/veq/results/6_final.gds"
+synth = "build/veq/results/ihp-sg13g2/veq/base/1_2_yosys.v"
+odb = "build/veq/results/ihp-sg13g2/veq/base/6_final.odb"
+gds = "build/veq/results/ihp-sg13g2/veq/base/6_final.gds"
 
 # Functional mode first, then scan shift; the SDC picks its mode from SIGNOFF_MODE
 [[mode]]
