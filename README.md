@@ -39,7 +39,7 @@ Closed: the specification, interface and review table (doc/), the bit-exact refe
 of every unit, the self-checking testbench, the constraints for both modes, and the flow through placement with
 timing repair, scan flops and chains, and the floorplan checks.
 
-Open:
+Open (each sign-off miss stands in `signoff/pending` with its figure; sign-off accepts a single list, so there is no `tb/pending`):
 - Clock tree, routing, GDS and the full sign-off run. Nothing past placement has been run.
 - Cell count: 44,235 logic cells at `LINEAR_TAPS` = 3, against 33,000 planned. The eleven-stage pipeline, the cloned
   registers and the delay-oriented mapping cost cells. A trial at `LINEAR_TAPS` = 2 has not been run.
