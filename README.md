@@ -42,7 +42,10 @@ timing repair, scan flops and chains, and the floorplan checks.
 Open (each sign-off miss stands in `signoff/pending` with its figure; sign-off accepts a single list, so there is no `tb/pending`):
 - Clock tree, routing, GDS and the full sign-off run. Nothing past placement has been run.
 - Cell count: 44,235 logic cells at `LINEAR_TAPS` = 3, against 33,000 planned. The eleven-stage pipeline, the cloned
-  registers and the delay-oriented mapping cost cells. A trial at `LINEAR_TAPS` = 2 has not been run.
+  registers and the delay-oriented mapping cost cells. A trial synthesis at `LINEAR_TAPS` = 2 (same script, parameter
+  set on the command line, commit 7c82155) gave 39,070 logic cells and 4,235 flip-flops, nearer the plan, so the
+  parameter is to move to 2. That needs the model's cases regenerated and the bench and flow rerun, which has not
+  been done yet.
 - Register fanout: 308 register bits of the datapath drive more than 16 loads in a trial netlist (Booth-encoded
   multiplier operands, coefficient and step copies, the gain operand). They need clones from placed timing or
   pre-encoded multiplier operands. The fanout script is not written yet.
