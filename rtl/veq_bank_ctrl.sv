@@ -97,6 +97,7 @@ module veq_bank_ctrl #(
   logic         prefetch_set_q;
 
   logic         bank_active_q;
+  logic         bank_ready;
   logic         bank_start;
   logic         bank_read_first_q;
   logic         bank_read_second_q;
@@ -220,8 +221,9 @@ module veq_bank_ctrl #(
   end
 
   // Serve a register access to one slot after any write-back and prefetch
-  assign bank_start = bank_request & ~bank_active_q & ~writeback_pending_q & ~save_request & ~save_active &
-                      ~prefetch_busy & ~idle_window;
+  assign bank_ready = bank_request & ~bank_active_q & ~writeback_pending_q & ~save_request & ~save_active &
+                      ~prefetch_busy;
+  assign bank_start = bank_ready & ~idle_window;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -279,6 +281,15 @@ module veq_bank_ctrl #(
     mem_address = '0;
     mem_mask    = row0_mask;
     mem_wdata   = row0_wdata;
+
+    // Choose the register data and mask without bist_en
+    // No access starts inside the BIST window, so the data and mask need not wait for it. That keeps the pin off
+    // the paths to the 288 data and mask pin registers.
+    if (bank_ready) begin
+      mem_wdata = {8{bank_wdata}};
+      mem_mask  = {4{{4{slot_half}}, {4{~slot_half}}}};
+    end
+
     if (writeback_start || save_start) begin
       mem_enable  = row0_enable;
       mem_write   = 1'b1;
@@ -288,8 +299,6 @@ module veq_bank_ctrl #(
       mem_write   = bank_write;
       mem_read    = ~bank_write;
       mem_address = slot_row;
-      mem_wdata   = {8{bank_wdata}};
-      mem_mask    = {4{{4{slot_half}}, {4{~slot_half}}}};
     end else if (row0_start) begin
       mem_enable  = row0_enable;
       mem_read    = 1'b1;
