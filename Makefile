@@ -69,10 +69,10 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_4_floorplan_pdn.odb
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-# Placement, with the scan chains stitched after global placement
+# Placement, with the SRAM pin registers pulled to their pins and the scan chains stitched after global placement
 $(eval $(call step,3_1_place_gp_skip_io,2_4_floorplan_pdn,$(COMMON) flow/place.mk))
 $(eval $(call step,3_2_place_iop,3_1_place_gp_skip_io,))
-$(eval $(call step,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl))
+$(eval $(call step,3_3_place_gp,3_2_place_iop,flow/post_global_place.tcl flow/pin_cells.tcl flow/scan_stitch.tcl))
 $(eval $(call step,3_4_place_resized,3_3_place_gp,flow/global_connect.tcl))
 $(eval $(call step,3_5_place_dp,3_4_place_resized,))
 
@@ -138,11 +138,13 @@ stage-check:
 
 # Sign-off of the routed block, then every check of the project's own, failing at the end if any failed
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 OWN_CHECKS = stage-check reset-check scan-check fanout-check outline-check
 
 signoff: finish
 	@status=0; \
-	signoff run signoff/veq.toml --out $(SIGNOFF_OUT) -j 4 || status=1; \
+	signoff run signoff/veq.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
