@@ -1,6 +1,7 @@
 {
   "top": "veq",
   "files": [
+    "rtl/veq_booth_pkg.sv",
     "rtl/veq_clock_gate.sv",
     "rtl/veq_sync.sv",
     "rtl/veq_reset_sync.sv",

@@ -1,5 +1,7 @@
 // Symbol input registers
-module veq_input_stage (
+module veq_input_stage
+  import veq_booth_pkg::*;
+(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            in_valid,
@@ -34,27 +36,10 @@ module veq_input_stage (
   always_ff @(posedge clk) begin
     square_i_s1 <= in_i;
     square_q_s1 <= in_q;
-    square_code_i_s1 <= booth_encode(in_i);
-    square_code_q_s1 <= booth_encode(in_q);
+    square_code_i_s1 <= 20'(booth_encode(16'(in_i)));
+    square_code_q_s1 <= 20'(booth_encode(16'(in_q)));
     sample_i_s1 <= in_i;
     sample_q_s1 <= in_q;
   end
-
-  // Recode a multiplier into radix-4 Booth digits
-  // Bits 4k and 4k+2 select 1 and 2 times the multiplicand in row k. Bits 4k+1 and 4k+3 are copies of the negate
-  // select, one for the low half of the row with its carry-in and one for the high half. The copies are not kept
-  // side by side at the top of the code, where synthesis would take the upper one for a sign extension and drop it.
-  function automatic logic [19:0] booth_encode(input logic [9:0] value);
-    logic [10:0] padded;
-    logic [2:0]  digit;
-    padded = {value, 1'b0};
-    for (int k = 0; k < 5; k++) begin
-      digit = padded[2 * k +: 3];
-      booth_encode[4 * k] = digit[1] ^ digit[0];
-      booth_encode[4 * k + 1] = digit[2] & ~(digit[1] & digit[0]);
-      booth_encode[4 * k + 2] = (digit == 3'b100) | (digit == 3'b011);
-      booth_encode[4 * k + 3] = digit[2] & ~(digit[1] & digit[0]);
-    end
-  endfunction
 
 endmodule

@@ -67,24 +67,20 @@ module veq_sum_tree #(
   // Register y again in Booth code for the gain multiply of the slicer
   (* keep *)
   always_ff @(posedge clk_s7) begin
-    y_code_i_s7 <= booth_encode(saturate_12(16'(sum_i >>> 3)));
-    y_code_q_s7 <= booth_encode(saturate_12(16'(sum_q >>> 3)));
+    y_code_i_s7 <= booth_encode_halves(saturate_12(16'(sum_i >>> 3)));
+    y_code_q_s7 <= booth_encode_halves(saturate_12(16'(sum_q >>> 3)));
   end
 
   // Recode a multiplier into radix-4 Booth digits, with every select copied for each half of its row
   // Bits 6k to 6k+2 select 1 times, negate and 2 times the multiplicand in the low half of row k, and bits 6k+3 to
   // 6k+5 do the same in the high half.
-  function automatic logic [35:0] booth_encode(input logic [11:0] value);
+  function automatic logic [35:0] booth_encode_halves(input logic [11:0] value);
     logic [12:0] padded;
-    logic [2:0]  digit;
     logic [2:0]  select;
     padded = {value, 1'b0};
     for (int k = 0; k < 6; k++) begin
-      digit = padded[2 * k +: 3];
-      select[0] = digit[1] ^ digit[0];
-      select[1] = digit[2] & ~(digit[1] & digit[0]);
-      select[2] = (digit == 3'b100) | (digit == 3'b011);
-      booth_encode[6 * k +: 6] = {select, select};
+      select = veq_booth_pkg::booth_digit(padded[2 * k +: 3]);
+      booth_encode_halves[6 * k +: 6] = {select, select};
     end
   endfunction
 

@@ -1,5 +1,7 @@
 // Kernel tap
-module veq_tap (
+module veq_tap
+  import veq_booth_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -167,10 +169,10 @@ module veq_tap (
 
   // Form the four real products exactly
   always_ff @(posedge clk_product) begin
-    product_ii_s5 <= booth_multiply(operand_i_s4[0], coefficient_i[0]);
-    product_qq_s5 <= booth_multiply(operand_q_s4[0], coefficient_q[0]);
-    product_iq_s5 <= booth_multiply(operand_i_s4[1], coefficient_q[1]);
-    product_qi_s5 <= booth_multiply(operand_q_s4[1], coefficient_i[1]);
+    product_ii_s5 <= 24'(booth_multiply(16'(operand_i_s4[0]), 32'(coefficient_i[0]), 12, 6));
+    product_qq_s5 <= 24'(booth_multiply(16'(operand_q_s4[0]), 32'(coefficient_q[0]), 12, 6));
+    product_iq_s5 <= 24'(booth_multiply(16'(operand_i_s4[1]), 32'(coefficient_q[1]), 12, 6));
+    product_qi_s5 <= 24'(booth_multiply(16'(operand_q_s4[1]), 32'(coefficient_i[1]), 12, 6));
     regressor_i_s5 <= operand_i_s4[0];
     regressor_q_s5 <= operand_q_s4[0];
   end
@@ -355,10 +357,10 @@ module veq_tap (
       coefficient_i <= '0;
       coefficient_q <= '0;
     end else begin
-      coefficient_i[0] <= booth_encode(coefficient_i_next);
-      coefficient_i[1] <= booth_encode(coefficient_i_next);
-      coefficient_q[0] <= booth_encode(coefficient_q_next);
-      coefficient_q[1] <= booth_encode(coefficient_q_next);
+      coefficient_i[0] <= 24'(booth_encode(16'(coefficient_i_next)));
+      coefficient_i[1] <= 24'(booth_encode(16'(coefficient_i_next)));
+      coefficient_q[0] <= 24'(booth_encode(16'(coefficient_q_next)));
+      coefficient_q[1] <= 24'(booth_encode(16'(coefficient_q_next)));
     end
   end
 
@@ -372,43 +374,6 @@ module veq_tap (
   always_ff @(posedge clk_stage) begin
     stage_q <= stage_next;
   end
-
-  // Recode a multiplier into radix-4 Booth digits
-  // Bits 4k and 4k+2 select 1 and 2 times the multiplicand in row k. Bits 4k+1 and 4k+3 are copies of the negate
-  // select, one for the low half of the row with its carry-in and one for the high half. The copies are not kept
-  // side by side at the top of the code, where synthesis would take the upper one for a sign extension and drop it.
-  function automatic logic [23:0] booth_encode(input logic [11:0] value);
-    logic [12:0] padded;
-    logic [2:0]  digit;
-    padded = {value, 1'b0};
-    for (int k = 0; k < 6; k++) begin
-      digit = padded[2 * k +: 3];
-      booth_encode[4 * k] = digit[1] ^ digit[0];
-      booth_encode[4 * k + 1] = digit[2] & ~(digit[1] & digit[0]);
-      booth_encode[4 * k + 2] = (digit == 3'b100) | (digit == 3'b011);
-      booth_encode[4 * k + 3] = digit[2] & ~(digit[1] & digit[0]);
-    end
-  endfunction
-
-  // Multiply a signed multiplicand by a Booth-coded multiplier
-  // Each row is inverted for a negative digit, and the missing one is added at its least significant bit. The row
-  // sign is complemented, and the starting constant removes the offset that this adds.
-  function automatic logic [23:0] booth_multiply(input logic [11:0] multiplicand, input logic [23:0] code);
-    logic [12:0] extended;
-    logic [12:0] row;
-    logic [23:0] total;
-    extended = {multiplicand[11], multiplicand};
-    total = 24'(-5591040);
-    for (int k = 0; k < 6; k++) begin
-      for (int j = 0; j < 13; j++) begin
-        row[j] = (code[4 * k] & extended[j]) | (code[4 * k + 2] & (j > 0 ? extended[j - 1] : 1'b0));
-        row[j] = row[j] ^ code[4 * k + (j < 6 ? 1 : 3)];
-      end
-      row[12] = ~row[12];
-      total = total + (24'(row) << (2 * k)) + (24'(code[4 * k + 1]) << (2 * k));
-    end
-    return total;
-  endfunction
 
   // Shift right arithmetically by the one-hot coarse and fine selects
   function automatic logic [14:0] shift_right(input logic [14:0] value, input logic [7:0] select);
