@@ -505,7 +505,12 @@ pair stands below a routing channel of 30 to 50 um along the north edge, with it
 the north SRAMs is at least 150 um wide between halos, and holds the register front end, bank controller and BIST
 registers under the north control pins. BIST data pins are spread over the north SRAMs and reach the gap through the
 channel. No cell is placed in the channel over the north SRAMs, because a cell there reaches the logic only around an
-SRAM, and global routing overflowed at the SRAM corners when the placer filled it.
+SRAM, and global routing overflowed at the SRAM corners when the placer filled it. The ``bist_dout`` port buffers
+(``sg13g2_buf_4``) therefore stand at the two mouths of the channel in the gap and drive its wires.
+
+Each register that alone drives an SRAM input pin or alone captures an SRAM output is placed in rows beside that
+SRAM's pin edge, in pin order, after global placement. The SRAM outputs are characterised up to 64 fF, which a route
+to a register in the middle band exceeds.
 
 Data runs west to east through the middle band. The input registers and basis generator are at the west, with the
 fifth-order tap beside them. The taps form two rows along the band, with the regressor delay line running west to east
@@ -518,7 +523,8 @@ Pins
 
 West: symbol input and profile controls in carrier recovery's order (file ``pins/west.order``), with ``clk`` and
 ``rst_n`` in the middle of the edge. East: outputs in the demapper's order (file ``pins/east.order``). North: register
-port, ``cfg_clk``, ``cfg_rst_n``, scan and BIST control over the centre gap, BIST data over the north SRAMs.
+port, ``cfg_clk``, ``cfg_rst_n``, scan and BIST control over the centre gap, BIST data over the north SRAMs. Every
+port that switches has a buffer beside its pin, and each ``scan_out`` buffer is added when the chains are stitched.
 
 Power grid
 ----------
