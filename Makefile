@@ -171,7 +171,7 @@ check-cases: cases
 	git diff --exit-code --stat -- tests/cases
 
 model-test:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_mutant_equivalence.py
 
 bench:
 	signoff run signoff/veq.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4

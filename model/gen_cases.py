@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 # Oloron-VEQ test case generator
 
+import itertools
+import math
 import pathlib
 import random
 
@@ -354,7 +356,8 @@ def case_switch():
 
 
 def case_bringup():
-    writer = CaseWriter("bringup", "reset, firmware load, bypass cleared with start profile 0 and then 5, every tap alone")
+    writer = CaseWriter("bringup", "reset, firmware load, bypass cleared with start profile 0 and then 5, "
+                                   "every tap alone, fifth order on the outer ring")
     rng = random.Random(3)
     writer.read(ADDRESS_ID, 0x56455100 + LINEAR_TAPS)
     writer.read(ADDRESS_CTRL, ctrl(bypass=1))
@@ -394,6 +397,9 @@ def case_bringup():
 
     # Each tap alone, over coefficients that take every Booth digit in every row, against uniform samples
     tap_sweep(writer, random.Random(7))
+
+    # Fifth-order tap alone on the outer ring, where the top rows of the m4 multiply are in use
+    fifth_order_ring(writer, random.Random(8))
     return writer.finish()
 
 
@@ -440,6 +446,37 @@ def tap_sweep(writer, rng, per_tap=12, window=20, lead=4):
                 flag = int(index == lead and following != 0)
                 writer.cycle(1, frame_start=int(index == 0), switch=flag, profile=following, sample=sample())
         writer.read(ADDRESS_STATUS, status(kernel_valid=1, committed=len(batch)))
+    writer.set_ctrl(bypass=1)
+
+
+def ring_sample(rng, m2):
+    """Sample whose |x|^2 rounds to m2, with its smaller component as large as an unsaturated v5 allows."""
+    m4 = (m2 * m2 + 1024) >> 11
+    largest = min(511, ((2048 << 9) - 257) // m4)
+    for small in itertools.chain(range(largest, -1, -1), range(largest + 1, 512)):
+        root = math.isqrt(128 * m2 - small * small)
+        for big in (root, root + 1):
+            if big <= 511 and (small * small + big * big + 64) >> 7 == m2:
+                pair = [small * rng.choice((1, -1)), big * rng.choice((1, -1))]
+                rng.shuffle(pair)
+                return tuple(pair)
+    raise ValueError(f"no sample has an |x|^2 of {m2}")
+
+
+def fifth_order_ring(writer, rng, coefficient=(1400, 600)):
+    """Fifth-order tap alone, with a coefficient that keeps y unsaturated, over every m2 from 2048 to 2895."""
+    samples = [ring_sample(rng, m2) for m2 in range(2048, 2896)]
+    rng.shuffle(samples)
+    kernel = [(0, 0)] * TAPS
+    kernel[TAPS - 1] = (coefficient[0] * 16, coefficient[1] * 16)
+    writer.set_ctrl(bypass=1)
+    writer.write(ADDRESS_BANK_ADDR, 1 << 5)
+    for i, q in kernel:
+        writer.write(ADDRESS_BANK_DATA, pack_slot(i, q))
+    writer.set_ctrl(bypass=0, adapt=0, start=1)
+    for index, sample in enumerate(samples[-NOTICE:] + samples):
+        writer.cycle(1, frame_start=int(index == NOTICE), sample=sample)
+    writer.read(ADDRESS_STATUS, status(kernel_valid=1, committed=1))
     writer.set_ctrl(bypass=1)
 
 
