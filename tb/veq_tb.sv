@@ -94,6 +94,7 @@ module veq_tb;
   real cfg_period_ns = 20.0;
   real cfg_phase_ns = 0.0;
   longint watchdog_cycles = 200000;
+  bit clocks_stopped = 1'b0;
 
   // Check counters
   int unsigned check_count = 0;
@@ -2012,13 +2013,54 @@ module veq_tb;
     test_mode_reset();
   endtask
 
-  // Release the core reset in test mode and drive symbols from the first cycle after it. With the synchronizers
-  // bypassed, every one of them must come out in bypass after the usual latency.
+  // Cancel a BIST read by a reset with the clocks stopped, then release the core reset in test mode and drive
+  // symbols from the first cycle after it. With the synchronizers bypassed, the reset clears the read's return stages
+  // without a clock edge, and every symbol must come out in bypass after the usual latency.
   task automatic test_mode_reset();
     bit accepted;
+    int memory;
+    int address;
+    logic [63:0] word;
     @(negedge clk);
     test_mode <= 1'b1;
     idle_cycles(4);
+
+    // Write a BIST word and read it back in test mode
+    $display("veq_tb: phase BIST read in test mode");
+    set_bist_enable(1'b1);
+    memory = random_below(4);
+    address = random_below(64);
+    word = random64() | 64'h0001_0001_0001_0001;
+    bist_cycle(1'b1, 4'b0001 << memory, 1'b1, 1'b0, 6'(address), word, '1);
+    bist_quiet(2);
+    bist_cycle(1'b1, 4'b0001 << memory, 1'b0, 1'b1, 6'(address), random64(), random64());
+    bist_quiet(BIST_LATENCY - 1);
+    @(negedge clk);
+    expect_equal(bist_dout, word, "bist_dout of a BIST read in test mode");
+
+    // Read it again and pulse rst_n with the clocks stopped while the read is in its last stage before bist_dout.
+    // The pulse sees no clock edge, so only the direct reset of test mode can cancel the read.
+    $display("veq_tb: phase BIST read cut by a reset with the clocks stopped");
+    bist_cycle(1'b1, 4'b0001 << memory, 1'b0, 1'b1, 6'(address), random64(), random64());
+    bist_quiet(BIST_LATENCY - 1);
+    clocks_stopped = 1'b1;
+    wait (cfg_clk === 1'b0);
+    #(clk_period_ns);
+    rst_n = 1'b0;
+    #(4.0 * clk_period_ns);
+    rst_n = 1'b1;
+    #(clk_period_ns);
+    bist_return_cycle.delete();
+    bist_return_word.delete();
+    clocks_stopped = 1'b0;
+    repeat (BIST_LATENCY + 2) begin
+      @(negedge clk);
+      expect_equal(bist_dout, 64'd0, "bist_dout after a read cut by a reset with the clocks stopped");
+    end
+    set_bist_enable(1'b0);
+
+    // Reset at the minimum length with the clocks running
+    $display("veq_tb: phase core reset in test mode with the clocks running");
     @(posedge clk);
     #(clk_period_ns / 4.0);
     rst_n = 1'b0;
@@ -2093,12 +2135,20 @@ module veq_tb;
     for (int k = 0; k < 8; k++)
       kernel_offset[k] = '0;
 
-    // Clocks
+    // Clocks, which stop low while clocks_stopped is set
     fork
-      forever #(clk_period_ns / 2.0) clk = ~clk;
+      forever begin
+        #(clk_period_ns / 2.0);
+        if (!clocks_stopped || clk)
+          clk = ~clk;
+      end
       begin
         #(cfg_phase_ns);
-        forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+        forever begin
+          #(cfg_period_ns / 2.0);
+          if (!clocks_stopped || cfg_clk)
+            cfg_clk = ~cfg_clk;
+        end
       end
     join_none
 
