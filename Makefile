@@ -97,7 +97,7 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 
 # Clock tree, with the SRAM clock pins moved to the register tree and timing repaired against the re-read constraints
-$(eval $(call step,4_1_cts,3_6_place_repair_timing,$(COMMON) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl))
+$(eval $(call step,4_1_cts,3_6_place_repair_timing,$(COMMON) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/buffer_chains.tcl))
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb
 

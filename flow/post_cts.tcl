@@ -139,6 +139,13 @@ report_clock_skew
 
 # Repair setup and hold, then legalize the new cells
 repair_timing_helper
+
+# Take out the rebuffer chains, then repair again without buffering moves
+source flow/buffer_chains.tcl
+veq_remove_buffer_chains
+set ::env(SETUP_MOVE_SEQUENCE) "unbuffer,sizeup,swap,clone,split"
+repair_timing_helper
+unset ::env(SETUP_MOVE_SEQUENCE)
 detailed_placement
 check_placement -verbose
 
