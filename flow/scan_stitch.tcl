@@ -188,25 +188,36 @@ dict for {chain flops} $chains {
 }
 close $report
 
-# Buffer each scan_out port beside its pin, because buffer_ports ran while the port was tied off
+# Buffer each scan port beside its pin, because buffer_ports ran before the chains gave these ports loads
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-dict for {chain flops} $chains {
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set chain_net [$port getNet]
-  set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_buffer"]
-  $port disconnect
-  $port connect $port_net
-  [$buffer findITerm A] connect $chain_net
-  [$buffer findITerm X] connect $port_net
-  lassign [$port getFirstPinLocation] found pin_x pin_y
-  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
-  $buffer setLocation $x [expr {[$core yMax] - $row_height}]
-  $buffer setPlacementStatus PLACED
+foreach direction {in out} {
+  dict for {chain flops} $chains {
+    set port [$block findBTerm "scan_${direction}\[$chain\]"]
+    set outer_net [$port getNet]
+    set inner_net [odb::dbNet_create $block "scan_${direction}_${chain}_buffered"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_${direction}_${chain}_buffer"]
+    if {$direction eq "in"} {
+      foreach iterm [$outer_net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner_net
+      }
+      [$buffer findITerm A] connect $outer_net
+      [$buffer findITerm X] connect $inner_net
+    } else {
+      $port disconnect
+      $port connect $inner_net
+      [$buffer findITerm A] connect $outer_net
+      [$buffer findITerm X] connect $inner_net
+    }
+    lassign [$port getFirstPinLocation] found pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    $buffer setLocation $x [expr {[$core yMax] - $row_height}]
+    $buffer setPlacementStatus PLACED
+  }
 }
 
 # Connect the supplies of the cells that placement added
