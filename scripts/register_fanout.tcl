@@ -126,7 +126,7 @@ set datapath_patterns {
 }
 
 # Count the loads of a net, through buffers, inverters and delay cells
-# Scan data inputs are left out, because placement sets the chain order.
+# Scan data inputs and scan_out ports are left out, because placement sets the chain order and its ends.
 proc net_loads {net} {
   global repeater_masters
   set loads 0
@@ -139,7 +139,9 @@ proc net_loads {net} {
       continue
     }
     dict set seen [$net getName] 1
-    incr loads [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? 1 : [continue]}}]]
+    incr loads [llength [lmap bterm [$net getBTerms] {
+      expr {[$bterm getIoType] eq "OUTPUT" && ![string match {scan_out*} [$bterm getName]] ? 1 : [continue]}
+    }]]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
         continue
