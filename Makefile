@@ -11,7 +11,7 @@ KEYS = $(WORK_HOME)/keys
 SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 COMMON = flow/config.mk constraints/veq.sdc
 
-.PHONY: synth floorplan place ci-place cts route finish check-floorplan stage-check signoff clean FORCE
+.PHONY: synth floorplan place ci-place cts route finish eco check-floorplan stage-check signoff clean FORCE
 .DEFAULT_GOAL := place
 
 # Write a stage key from the previous key and the stage's inputs, named relative to the work folder, touching it
@@ -130,21 +130,35 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 finish: $(RESULTS)/6_final.gds
 
+# Post-route ECO on the finished block, written as the fill stage of the eco variant, then its final report and GDS
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/veq/eco
+
+$(KEYS)/6_eco.key: $(KEYS)/6_final.key FORCE
+	$(call write_key,$@,$(KEYS)/6_final.key,$(COMMON) flow/route.mk flow/eco.tcl flow/fastroute.tcl flow/global_route.tcl)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/6_eco.key $(RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco VEQ_ROUTED_RESULTS=$(RESULTS)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+
 # Worst setup slack per pipeline stage on the routed block, with the flow's extracted parasitics
 stage-check:
-	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_SDC=$(RESULTS)/6_final.sdc STAGE_SPEF=$(RESULTS)/6_final.spef \
+	STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_SDC=$(ECO_RESULTS)/6_final.sdc STAGE_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  STAGE_REPORT=$(WORK_HOME)/reports/stage_slack.txt \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/stage_slack.tcl
 
-# Sign-off of the routed block, then every check of the project's own, failing at the end if any failed
+# Sign-off of the block after the ECO, then every check of the project's own, failing at the end if any failed
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 OWN_CHECKS = stage-check reset-check scan-check fanout-check outline-check
 
-signoff: finish
+signoff: eco
 	@status=0; \
-	signoff run signoff/veq.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/veq.toml -D work=$(WORK_HOME) -D routed=eco --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
@@ -181,9 +195,9 @@ early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/veq.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j 4
 
 # Register fanout with the clone list on the final database, against global placement before repair
-REGFAN_ODB ?= $(RESULTS)/6_final.odb
-REGFAN_SDC ?= $(RESULTS)/6_final.sdc
-REGFAN_SPEF ?= $(RESULTS)/6_final.spef
+REGFAN_ODB ?= $(ECO_RESULTS)/6_final.odb
+REGFAN_SDC ?= $(ECO_RESULTS)/6_final.sdc
+REGFAN_SPEF ?= $(ECO_RESULTS)/6_final.spef
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/veq/base
 
 .PHONY: fanout-check outline-check
@@ -195,7 +209,7 @@ fanout-check: $(WORK_HOME)/kit/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.li
 	  openroad -no_init -no_splash -threads 1 -exit scripts/register_fanout.tcl
 
 # Outline and top layers of the final GDS
-OUTLINE_GDS ?= $(RESULTS)/6_final.gds
+OUTLINE_GDS ?= $(ECO_RESULTS)/6_final.gds
 PYTHON_EXE ?= python3
 outline-check:
 	OUTLINE_GDS=$(OUTLINE_GDS) $(PYTHON_EXE) scripts/check_outline.py
@@ -204,11 +218,11 @@ outline-check:
 SIM_DIR ?= $(WORK_HOME)/sim
 
 .PHONY: reset-check scan-check
-reset-check: NETLIST ?= $(RESULTS)/6_final.v
+reset-check: NETLIST ?= $(ECO_RESULTS)/6_final.v
 reset-check:
 	scripts/reset_check.sh $(NETLIST) $(SIM_DIR)/reset_check
 
-scan-check: NETLIST ?= $(RESULTS)/6_final.v
+scan-check: NETLIST ?= $(ECO_RESULTS)/6_final.v
 scan-check:
 	python3 scripts/scan_check.py $(NETLIST) $(SIM_DIR)/scan_check
 

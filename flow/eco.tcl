@@ -1,0 +1,251 @@
+# Post-route ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Read a nominal SPEF at the slow and fast corners. Sign-off scales the nominal extraction's capacitance by 1.12 at
+# the slow corner and 0.88 at the fast one, so the same scaling is applied here.
+proc veq_read_parasitics {nominal} {
+  set input [open $nominal r]
+  set text [read $input]
+  close $input
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::env(OBJECTS_DIR)/[file rootname [file tail $nominal]]_$corner.spef
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled_text]} {
+      error "No *C_UNIT 1 PF line in $nominal"
+    }
+    set output [open $scaled w]
+    puts -nonewline $output $scaled_text
+    close $output
+    read_spef -corner $corner $scaled
+  }
+}
+
+proc veq_report_timing {title} {
+  puts $title
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -max -digits 3
+  report_tns -min -digits 3
+  foreach corner {slow fast} {
+    puts "Worst slack per path group at the $corner corner, setup and hold"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 3
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+proc veq_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Read the routed and filled block of the base variant
+set results $::env(RESULTS_DIR)
+set ::env(RESULTS_DIR) $::env(VEQ_ROUTED_RESULTS)
+load_design 6_final.odb 6_final.sdc
+set ::env(RESULTS_DIR) $results
+set block [ord::get_db_block]
+
+# Read the constraints again with the tree built, so that port budgets count from the mean clock arrival
+set ::clock_tree_built 1
+source $::env(VEQ_SDC)
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Remove the fillers
+remove_fillers
+
+# Report timing and electrical limits before the change, with the routed block's own extraction. Extracting in
+# this session would reorder every wire, and detailed routing then misreads the untouched wires (DRT-1010, and
+# over 300,000 shorts and minimum-area errors in the first iteration). The placement estimate is made first and
+# then overwritten by the extraction, so that the repairs estimate the nets that they change instead of timing
+# them with no wire at all (EST-0027). Both follow the removal of the fillers, because an edit between the
+# estimate and the first repair stops the resizer (EST-0104).
+estimate_parasitics -placement
+veq_read_parasitics $::env(VEQ_ROUTED_RESULTS)/6_final.spef
+veq_report_timing "Before the ECO"
+
+# Record every cell and the pins of every signal net, to find what the repair changes
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    dict set nets_before [$net getName] [veq_net_pins $net]
+  }
+}
+
+# Remove series chains of single-load buffers on failing setup paths
+# Setup repair can string dozens of buffers in series on one path, and the chain then becomes the critical path
+# itself. Only runs of at least four are taken, so that a buffer that carries a net across the die stays.
+set chain_buffers [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set run {}
+  foreach point [concat [get_property $path_end points] {{}}] {
+    set single_load_buffer 0
+    if {$point ne ""} {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set net [get_nets -of_objects $pin]
+      set single_load_buffer [expr {[[get_lib_cells -of_objects $cell] is_buffer]
+        && [llength [get_pins -of_objects $net -filter "direction == input"]] == 1
+        && ![llength [get_ports -quiet -of_objects $net]]}]
+    }
+    if {$single_load_buffer} {
+      lappend run $cell
+      continue
+    }
+    if {[llength $run] >= 4} {
+      foreach buffer $run {
+        dict set chain_buffers [get_full_name $buffer] $buffer
+      }
+    }
+    set run {}
+  }
+}
+puts "ECO removes [dict size $chain_buffers] buffers in chains on failing paths"
+if {[dict size $chain_buffers]} {
+  remove_buffers {*}[dict values $chain_buffers]
+}
+
+# Open the global router for incremental changes
+# The chains are removed ahead of this, because the incremental router finds no segment at the pins of a net that
+# remove_buffers joins (GRT-0703).
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# Keep the weakest buffer out of the repairs
+# A new net has no extracted wire, and sg13g2_buf_1 on a long one reads far slower once routed.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+
+# Repair only real slew, capacitance and fanout violations, because every repaired net is routed again
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+
+# Upsize the buffers that still leave a load over its slew limit
+# repair_design judges the slew at the driver, so a long wire from a small buffer to an SRAM input stays over the
+# macro's limit at the far end (run r06, 0.685 ns at A_BIST_ADDR against 0.595 ns).
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set upsized [dict create]
+foreach {match load_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $slew_report] {
+  set net [get_nets -of_objects [get_pins $load_name]]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[dict exists $upsized $name] || ![[get_lib_cells -of_objects $cell] is_buffer]} {
+      continue
+    }
+    if {[regexp {^(.*_)([0-9]+)$} $master - family size] && $size < 8} {
+      replace_cell $cell [lindex [get_lib_cells */${family}8] 0]
+      dict set upsized $name ${family}8
+      puts "Upsized $name from $master to ${family}8 for $load_name"
+    }
+  }
+}
+
+# Repair setup, then hold with a small margin
+repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+# Sort the cells into unchanged ones and new or resized ones
+set unchanged {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+    && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    lappend unchanged [list $inst [$inst getPlacementStatus]]
+  } else {
+    incr changed
+  }
+}
+puts "ECO added or resized $changed cells"
+
+# Legalize the new and resized cells around the others, locked in place
+foreach entry $unchanged {
+  [lindex $entry 0] setPlacementStatus LOCKED
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach entry $unchanged {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# Destroy the wires of every net whose pins changed or whose cells were added, resized or moved, because an old
+# wire on such a net ends at the old pins and stops detailed routing (DRT-1010)
+set rerouted 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [veq_net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$touched} {
+      break
+    }
+    set inst [$iterm getInst]
+    set cell [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set touched [expr {[dict get $cells_before [$inst getName]] ne $cell}]
+  }
+  if {$touched} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO reroutes $rerouted nets"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+log_cmd detailed_route {*}$route_arguments
+
+# Repair antennas on the new wires
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  log_cmd detailed_route {*}$route_arguments
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+
+# Fill the rows again and connect the supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Write the fill stage of this variant, and the constraints for the final report
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+# Report timing and electrical limits after the change
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/6_eco.spef
+veq_read_parasitics $::env(OBJECTS_DIR)/6_eco.spef
+veq_report_timing "After the ECO"
