@@ -23,8 +23,8 @@ state at the commit named in the README.
        spread of about 4.4 ns, with two stages over the period.
      - Nine stages of about one rounded, saturated multiply or one saturating multi-operand add each, Booth-recoded
        multiplies, rounding as a tree row, no bare copy stage.
-     - Per-stage slack table at placement, then on the routed design (``scripts/stage_slack.tcl``, spread 0.72 ns
-       on run r05).
+     - Per-stage slack table at placement, then on the routed design (``scripts/stage_slack.tcl``, spread 0.59 ns
+       on run r08).
      - closed
    * - R2
      - high
@@ -74,7 +74,7 @@ state at the commit named in the README.
        coefficient bits).
      - Clone list in the specification, with registered fan-out trees for the strobes.
      - Fanout script on the routed netlist and the list of clones with slack before and after
-       (``scripts/register_fanout.tcl``, no datapath register over 16 loads on runs r04 and r05).
+       (``scripts/register_fanout.tcl``, no datapath register over 16 loads on runs r04, r05 and r08).
      - closed
    * - R8
      - medium
@@ -88,7 +88,7 @@ state at the commit named in the README.
      - The error sign travelled about 1.4 mm inside S8 and the fifth-order result up to 1 mm inside S4.
      - Sum tree and slicer between the tap rows at the middle of the array, fifth-order tap beside the basis
        generator, output registers beside the slicer with the hop in the port stage.
-     - Placed and routed per-stage slack table (spread 0.72 ns on run r05). The routed picture shows no unit regions.
+     - Placed and routed per-stage slack table (spread 0.59 ns on run r08). The routed picture shows no unit regions.
      - closed
    * - R10
      - medium
@@ -96,14 +96,14 @@ state at the commit named in the README.
        pins.
      - Control pins over a centre gap of at least 150 um, BIST data pins over the north SRAMs through a 30 to 50 um
        channel.
-     - Global-route congestion and ``scripts/check_floorplan.tcl`` (gap width and pin sides). Runs r03 to r05 routed
+     - Global-route congestion and ``scripts/check_floorplan.tcl`` (gap width and pin sides). Runs r03 to r08 routed
        globally with no overflow once the channel over the north SRAMs was kept free of cells.
      - closed
    * - R11
      - medium
      - Metal5 straps run parallel to the Metal1 rails, so they joined no rail.
      - Rails go to TopMetal1 by stacked vias. Metal5 is used only as a macro grid over each SRAM.
-     - Sign-off grid and drop checks (run r05: grid passes, static drop 0.20%).
+     - Sign-off grid and drop checks (run r08: grid passes, static drop 0.15%).
      - closed
    * - R12
      - low

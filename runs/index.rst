@@ -68,3 +68,33 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - 0
      - 38,530
      - r04_r05_fanout_clones.rst
+   * - r06
+     - 4f27afd, empty ``build/``
+     - GDS, full sign-off
+     - -0.411
+     - -9.197
+     - +0.021
+     - 0
+     - 0
+     - 38,508
+     - r06_r08_clean_checkout.rst
+   * - r07
+     - cdd2cb7, from global placement
+     - GDS, full sign-off
+     - -0.138
+     - -0.749
+     - met
+     - 0
+     - stopped
+     - 38,508
+     - r06_r08_clean_checkout.rst
+   * - r08
+     - 28e5a5b, post-route ECO on r07
+     - GDS, full sign-off
+     - +0.052
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 38,508
+     - r06_r08_clean_checkout.rst
