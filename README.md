@@ -57,7 +57,7 @@ removed after the tree repair, routing on Metal2 to Metal5, filler cells, a post
 own checks, each seen failing once on a broken input. `make signoff` ran end to end from a clean checkout (run r06).
 The RTL is frozen from commit 000dc83: a later change needs a reason from a report, a review or a failing test.
 
-Open (each sign-off miss stands in `signoff/pending` with its figure):
+Open (`signoff/pending` is empty, since no sign-off check misses):
 - The lock check was not applicable in the clones of runs r06 to r08, which had no locked limits beside them. It
   passes from this checkout.
 - Run r07's sign-off was stopped during DRC to free the cores for r08, and r08's ECO ran at 6 threads instead of 8.
