@@ -1,6 +1,7 @@
 # Floorplan settings
+export VEQ_DIE_WIDTH = 1848.00
+export VEQ_DIE_HEIGHT = 924.00
 export VEQ_UTILIZATION = 0.54
-export VEQ_ASPECT = 2.0
 export VEQ_CORE_MARGIN = 10
 export VEQ_MACRO_HALO = 10
 export VEQ_NORTH_CHANNEL = 40

@@ -1,4 +1,4 @@
-# Outline from the netlist
+# Fixed outline and starting utilization
 
 # Remove the buffers that ABC left, so that the area counts logic only
 remove_buffers
@@ -37,35 +37,21 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area + $tie_area}]
 
-# Solve for a die of the given aspect ratio whose core holds the target utilization
-set utilization $::env(VEQ_UTILIZATION)
-set aspect $::env(VEQ_ASPECT)
+# Take the outline frozen at RTL freeze and snap the core inside it
+set die_width $::env(VEQ_DIE_WIDTH)
+set die_height $::env(VEQ_DIE_HEIGHT)
 set margin $::env(VEQ_CORE_MARGIN)
 set site_width 0.48
 set row_height 3.78
-set die_grid 3.36
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2 * ($aspect + 1) * $margin}]
-set constant [expr {4 * $margin * $margin - $core_target}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
-set die_height [expr {floor($die_height / $die_grid) * $die_grid}]
-
-# Grow the die in grid steps until the snapped core is large enough
 set core_x [expr {ceil($margin / $site_width) * $site_width}]
 set core_y [expr {ceil($margin / $row_height) * $row_height}]
-while {1} {
-  set die_width [expr {$aspect * $die_height}]
-  set core_width [expr {$die_width - 2 * $core_x}]
-  set core_height [expr {floor(($die_height - 2 * $core_y) / $row_height) * $row_height}]
-  set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-  if {$start_utilization <= $utilization} {
-    break
-  }
-  set die_height [expr {$die_height + $die_grid}]
-}
+set core_width [expr {$die_width - 2 * $core_x}]
+set core_height [expr {floor(($die_height - 2 * $core_y) / $row_height) * $row_height}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # Hand the outline to the floorplan step
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
-utl::info FLW 904 [format "Cells %.0f um2 with %.0f um2 of split ties, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, starting utilization %.1f%%" \
-  $cell_area $tie_area $macro_area $die_width $die_height $core_width $core_height [expr {100 * $start_utilization}]]
+utl::info FLW 904 [format "Cells %.0f um2 with %.0f um2 of split ties, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, starting utilization %.1f%% against %.1f%%" \
+  $cell_area $tie_area $macro_area $die_width $die_height $core_width $core_height [expr {100 * $start_utilization}] \
+  [expr {100 * $::env(VEQ_UTILIZATION)}]]

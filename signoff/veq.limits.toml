@@ -93,3 +93,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# Outline at RTL freeze: 54% starting utilization, 2:1, 1848.00 x 924.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 1707600
