@@ -4,8 +4,8 @@ Oloron-VEQ design review
 The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
 Each fault below was shown with a failing case and is fixed in the specification. A later reading of the plan added
-R14 to R16. A finding is closed only when the test or run in the last column passes. The status column gives the
-state at the commit named in the README.
+R14 to R16, and a reading of the first signed-off layout added R17 to R19. A finding is closed only when the test or
+run in the last column passes. The status column gives the state at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +146,31 @@ state at the commit named in the README.
        reaches the core half through a synchronizer that is synchronous in assertion and release.
      - Bench run ``regreset``: config reset in every cycle of a register write, then every register read back.
      - closed
+   * - R17
+     - high
+     - The output registers at S11 were a bare copy of the S10 decisions, with about 5 ns of slack beside stages near
+       zero. The per-stage table merged the forward path with the update loop, so the accumulator update hid the copy
+       stage and the spread rule passed.
+     - The output registers take the decision logic directly, so forward latency is 10 cycles and the update delay
+       stays 11. The per-stage table lists the forward path and the update loop in columns of their own.
+     - Bench (latency checked on every symbol), and the routed per-stage table from sign-off's parasitics.
+     - open
+   * - R18
+     - medium
+     - A flag to profile 5 at symbol 0 while bypass was set was ignored. Firmware cleared bypass with start profile 3
+       at symbol 2, and the frame start at symbol 20 loaded profile 3 while the link sent profile 5, so kernel,
+       slicer and ``out_profile`` stayed wrong until the next flag.
+     - The block keeps the last flag that the link has not acted on (the waiting flag) in and out of bypass, with its
+       count and no bank access. When bypass clears, a waiting flag names the forced reload in place of
+       ``start_profile``. ``STATUS`` shows the waiting flag.
+     - Bench case ``waitflag`` against the model, and the model's unit tests of the waiting flag.
+     - open
+   * - R19
+     - medium
+     - The stage table and the clone list read the flow's own extraction (S2 -0.017 ns, S11 -0.093 ns) where
+       sign-off read every path met, and the clone list's figures before cloning came from the cloned netlist at
+       global placement.
+     - Both scripts read sign-off's slow-corner parasitics and constraints. The figures before cloning come from a
+       placed run of the netlist without the clones.
+     - Committed stage table and clone list from the run of record, naming both runs.
+     - open

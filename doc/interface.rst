@@ -53,7 +53,7 @@ Ports
    * - ``out_valid``
      - out
      - 1
-     - an equalized symbol is on the outputs, 11 cycles after its input
+     - an equalized symbol is on the outputs, 10 cycles after its input
    * - ``out_frame_start``
      - out
      - 1
@@ -251,6 +251,18 @@ Addresses are word addresses on ``reg_addr``. Unlisted addresses read zero and i
      - RO
      - 0
      - pending target, zero when nothing is pending
+   * -
+     -
+     - 12
+     - RO
+     - 0
+     - ``flag_waiting``, a flag on the west port waits for its frame start
+   * -
+     -
+     - 19:16
+     - RO
+     - 0
+     - ``waiting_profile``, profile of the waiting flag, zero when none waits
    * - 0x03
      - ``BANK_ADDR``
      - 8:0
@@ -269,7 +281,8 @@ refused, so firmware can stream a whole profile. A ``BANK_DATA`` write changes o
 of a profile is given in the specification (Kernel banks).
 
 Writing ``CTRL`` with ``bypass`` going from 0 to 1 starts bypass and the write-back of the active kernel. Writing it
-with ``bypass`` going from 1 to 0 arms the forced reload of ``start_profile``. A write that leaves ``bypass`` unchanged
+with ``bypass`` going from 1 to 0 arms the forced reload of the waiting flag's profile, or of ``start_profile`` when no
+flag waits. A write that leaves ``bypass`` unchanged
 changes only ``adapt_en`` and ``start_profile``.
 
 Meeting requests

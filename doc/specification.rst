@@ -173,15 +173,16 @@ result at the end of cycle ``k - 1``. The pipeline never stalls.
      - the gain products ``y*g``, exact in every bit that can reach ``z``
    * - S9
      - 8
-     - ``z``, ``|z|`` and its comparisons with the thresholds
+     - ``|z|``, its sign and its comparisons with every threshold and every reference
    * - S10
      - 9
-     - decisions and error signs
+     - output registers, which take the decisions directly, with the equalized or bypassed sample, frame start and
+       profile carried beside the slicer; error signs
    * - S11
      - 10
-     - output registers; accumulator and coefficient update
+     - accumulator and coefficient update
 
-Outputs appear on the east pins in cycle 11, so the forward latency is 11 cycles for every profile and in bypass. The
+Outputs appear on the east pins in cycle 10, so the forward latency is 10 cycles for every profile and in bypass. The
 error of a symbol reaches the accumulators and coefficient registers at the end of cycle 10, so the update delay is 11
 cycles. The coefficients used by a symbol that arrives in cycle ``t`` hold every update that landed at the end of cycle
 ``t + 3`` or earlier. At full rate, symbol ``n + 7`` is the first that is multiplied with the update of symbol ``n``.
@@ -189,6 +190,10 @@ cycles. The coefficients used by a symbol that arrives in cycle ``t`` hold every
 A complex multiply with rounding does not fit one cycle at the slow corner in this library (about 7.5 ns of logic
 against 6.7 ns available), and neither does the gain multiply with rounding, so each is split after its exact
 products. The two extra stages keep the latency within the limits of 13 cycles forward and 14 for the update.
+The output registers take the decision logic of S10 directly, so the last forward stage carries logic like every
+other stage. S9 makes every comparison of ``|z|`` that the slicer needs, and S10 makes the selections: the axis order
+of a cross corner, the level, the decision and the error sign of the chosen level. The decision and the error sign
+then take about the same logic, so the forward path and the update loop are balanced at S10.
 
 When ``out_valid`` is low, ``out_frame_start``, ``out_i``, ``out_q``, ``out_dec_i``, ``out_dec_q`` and
 ``out_profile`` are zero. Input fields other than ``in_valid`` are ignored in a cycle where ``in_valid`` is low.
@@ -360,15 +365,15 @@ at S1, after a commit in the same cycle.
      - any other profile
      - replaces the target, stays forced, notice counted from this flag
 
-A forced switch is the reload that follows clearing bypass. While ``CTRL.bypass`` is set, flags and frame starts are
-ignored. A symbol is judged with the ``bist_en`` value of its own cycle on the pins. A valid symbol captured in a
+A forced switch is the reload that follows clearing bypass. While ``CTRL.bypass`` is set, flags and frame starts
+take no switch and reach no bank, and no flag outcome above applies. A symbol is judged with the ``bist_en`` value of its own cycle on the pins. A valid symbol captured in a
 cycle in which ``bist_en`` is high sets the notice count of a pending switch to zero instead of advancing it, and a
 frame start captured in such a cycle is ignored. Flags are judged as usual during BIST. A switch is therefore taken only at
 a frame start at least 16 valid symbols after ``bist_en`` falls.
 
 A frame start that arrives with a switch pending (forced or not) but less than 16 valid symbols after the flag takes
-no switch and sets ``STATUS.short_notice``. The switch then waits for the next frame start. A frame start in bypass,
-during BIST, or on the flag symbol itself never sets ``short_notice``.
+no switch and sets ``STATUS.short_notice``. The switch then waits for the next frame start. A frame start captured while
+``CTRL.bypass`` is set, during BIST, or on the flag symbol itself never sets ``short_notice``.
 
 When the switch is committed, the bank controller has already read rows 0 and 1 of the target into the staging
 registers (one 32-bit register beside each tap) and into the inactive one of the two slicer parameter sets. When the
@@ -399,19 +404,65 @@ old profile, unless the accumulators held no profile.
 The accumulators hold a profile (``STATUS.kernel_valid``) from the swap of a switch until a core reset, setting
 bypass, or a cycle with ``bist_en`` high. A write-back that has not reached the SRAM when ``bist_en`` rises is dropped.
 
+Waiting flag
+~~~~~~~~~~~~
+
+Besides the switch state, the block keeps the last flag that the link has not yet acted on, the waiting flag, in bypass
+and out of it. Only flags on the west port become waiting flags, never the forced reload. ``STATUS.flag_waiting`` and
+``STATUS.waiting_profile`` show it. Every valid symbol is judged, whatever ``CTRL.bypass`` and ``bist_en``, with the
+frame start first:
+
+1. A frame start at least 16 valid symbols after the waiting flag ends the wait, because the link has switched there.
+   The flag symbol is symbol 0, as for a switch.
+2. A flag with another profile than the waiting flag, or with no flag waiting after step 1, becomes the waiting flag,
+   and its count starts at this symbol. A flag with the waiting flag's profile leaves the count as it is.
+
+The count advances through BIST, because the link does not see it, while the notice of a switch is zeroed by
+``bist_en``. The two counts can therefore differ, and out of bypass only the switch's notice decides a switch.
+
+When bypass clears, the forced reload takes the waiting flag's profile if a flag is waiting at the write, and
+``start_profile`` otherwise. The target is fixed at the write, and ``STATUS`` shows it as the pending target at once. A
+frame start on the first symbol after the write can end the wait but does not change the target. The notice of the
+forced reload is still counted from that first symbol, because the bank controller can only read the target once the
+banks are released. Until the reload, symbols stay bypassed, so a late reload never equalizes with the wrong kernel.
+Once the link has switched in bypass, firmware names the profile with ``start_profile``, as before any flag.
+
+.. list-table:: Flags around bypass
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - flag in bypass, bypass cleared before the flag's frame start
+     - the forced reload takes the flag's profile
+   * - flag in bypass, its frame start (16 or more symbols later) also in bypass
+     - the wait ends there, and the forced reload takes ``start_profile``
+   * - frame start 16 or more symbols after the waiting flag but less than 16 after the clear
+     - no switch at that frame start and ``STATUS.short_notice`` set; the reload of the flag's profile takes the next
+       frame start
+   * - second flag in bypass with another profile
+     - the second flag names the reload, with its count started at that flag
+   * - second flag in bypass with the same profile
+     - no change; the first flag's count stands
+   * - flag with the same profile on the frame start that ends the wait
+     - the wait ends, and the flag waits again with its count started at this symbol
+   * - switch pending when bypass is set
+     - the pending switch is cancelled, its flag stays waiting and can name the reload
+   * - flag on the first valid symbol after the clear
+     - judged after the forced reload as a flag to a forced switch, so a flag with another profile replaces the target
+
 Bypass
 ------
 
 ``CTRL.bypass`` is set by a core reset. While it is set, every symbol captured at S1 is bypassed: its outputs are
 ``out_i = xi * 2`` and ``out_q = xq * 2`` (the input in the output format), both decisions are zero, ``out_profile``
-is zero, the latency stays 11 cycles, and the symbol does not adapt. Firmware owns the banks.
+is zero, the latency stays 10 cycles, and the symbol does not adapt. Firmware owns the banks.
 
 Setting bypass takes effect with the next symbol captured at S1. If the accumulators hold a profile, they are
 written back to row 0 of the committed profile, holding every update that landed before the bit was set, and
 ``STATUS.kernel_valid`` is cleared. A pending switch is cancelled.
 
-Clearing bypass arms a forced switch to the ``start_profile`` written with it, and ``STATUS`` shows it pending at
-once. It counts as a flag that arrives with the first valid symbol after the write. That symbol is symbol 0 of the
+Clearing bypass arms a forced switch to the waiting flag's profile if a flag is waiting, and to the ``start_profile``
+written with it otherwise, and ``STATUS`` shows it pending at once. It counts as a flag that arrives with the first valid symbol after the write. That symbol is symbol 0 of the
 notice, a frame start on it takes no switch, and a real flag on it is judged after the forced one. Symbols stay bypassed until the flagged symbol of that switch. The forced switch always loads
 the kernel, even if it names the committed profile, and writes nothing back.
 
@@ -465,7 +516,7 @@ Resets
 asynchronously and released synchronously through two-flop reset synchronizers. In test mode the synchronizers are
 bypassed and the reset pins drive the registers directly.
 
-The registers whose outputs reach the SRAM inputs (bank controller, switch state, ``BANK_ADDR``, ``CTRL`` and the core
+The registers whose outputs reach the SRAM inputs (bank controller, switch state with the waiting flag, ``BANK_ADDR``, ``CTRL`` and the core
 half of the register handshake) are reset synchronously: their reset is synchronized to ``clk`` in assertion as well as
 release, so a reset never changes one bit of an SRAM address or enable without the others. The registers that drive
 the SRAM pins, the staging registers and the bank write data have no reset.
@@ -515,8 +566,8 @@ to a register in the middle band exceeds.
 Data runs west to east through the middle band. The input registers and basis generator are at the west, with the
 fifth-order tap beside them. The taps form two rows along the band, with the regressor delay line running west to east
 between them. The sum tree and slicer sit between the rows at the middle of the array, so that no accumulator is more
-than about 0.6 mm from the slicer. The output registers sit beside the slicer, and the output port stage carries the
-hop to the east pins.
+than about 0.6 mm from the slicer. The output registers stand at the east pins and take the decisions from the
+slicer directly, so the S10 logic carries the hop.
 
 Pins
 ----
