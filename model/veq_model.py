@@ -177,6 +177,18 @@ class SwitchControl:
         self.count = 0
         self.armed = None
         self.hold = True
+        self.waiting = None
+        self.wait_count = 0
+
+    def follow(self, frame_start, switch, profile):
+        """Track the last flag the link has not acted on, for every valid symbol."""
+        if self.waiting is not None:
+            self.wait_count += 1
+            if frame_start and self.wait_count >= NOTICE:
+                self.waiting = None
+        if switch and profile != self.waiting:
+            self.waiting = profile
+            self.wait_count = 0
 
     def flag(self, profile):
         if self.target is None:
@@ -232,7 +244,7 @@ class SwitchControl:
         self.hold = True
 
     def clear_bypass(self, start_profile):
-        self.armed = start_profile
+        self.armed = start_profile if self.waiting is None else self.waiting
 
     @property
     def pending(self):
@@ -358,6 +370,7 @@ class VeqModel:
             if flagged:
                 self.prefetch(self.switch.committed)
                 symbol.flagged = True
+        self.switch.follow(frame_start, switch, profile)
         symbol.bypass = self.bypass or self.switch.hold
         symbol.profile = 0 if symbol.bypass else self.switch.committed
         symbol.params = self.params
@@ -440,7 +453,8 @@ class VeqModel:
 
     def status(self):
         return (self.short_notice | self.bank_error << 1 | int(self.kernel_valid) << 2
-                | int(self.switch.pending) << 3 | self.switch.committed << 4 | self.switch.pending_target << 8)
+                | int(self.switch.pending) << 3 | self.switch.committed << 4 | self.switch.pending_target << 8
+                | int(self.switch.waiting is not None) << 12 | (self.switch.waiting or 0) << 16)
 
     def write(self, address, data):
         self.drain()

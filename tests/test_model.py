@@ -228,6 +228,85 @@ def test_notice_count():
     assert (control.committed, control.target) == (5, 2)
 
 
+def test_waiting_flag():
+    # A frame start 16 symbols after the flag ends the wait, 15 does not
+    control = SwitchControl()
+    control.follow(0, 1, 5)
+    for _ in range(14):
+        control.follow(0, 0, 0)
+    control.follow(1, 0, 0)
+    assert control.waiting == 5
+    control.follow(1, 0, 0)
+    assert control.waiting is None
+
+    # Another profile restarts the count, the same profile keeps it
+    control = SwitchControl()
+    control.follow(0, 1, 5)
+    for _ in range(9):
+        control.follow(0, 0, 0)
+    control.follow(0, 1, 5)
+    assert (control.waiting, control.wait_count) == (5, 10)
+    control.follow(0, 1, 6)
+    assert (control.waiting, control.wait_count) == (6, 0)
+
+    # A frame start ends the wait before a flag on the same symbol starts a new one
+    control = SwitchControl()
+    control.follow(0, 1, 5)
+    for _ in range(15):
+        control.follow(0, 0, 0)
+    control.follow(1, 1, 5)
+    assert (control.waiting, control.wait_count) == (5, 0)
+
+    # The waiting flag names the forced reload
+    control.clear_bypass(3)
+    assert control.pending_target == 5
+    control = SwitchControl()
+    control.clear_bypass(3)
+    assert control.pending_target == 3
+
+
+def test_flag_in_bypass_names_the_reload():
+    # Profile 5 flagged at symbol 0 in bypass, bypass cleared with start profile 3 after symbol 2
+    model = VeqModel(linear_taps=3)
+    load(model, 3, IDENTITY, [0x1000, 0, 0, 0])
+    load(model, 5, IDENTITY, [0x2000, 0, 0, 0])
+    for n in range(3):
+        model.cycle(1, 0, int(n == 0), 5, 100, 0, 0)
+    model.write(CTRL, 0x30)
+    assert model.read(STATUS) == 0x51508
+    for n in range(3, 40):
+        model.cycle(1, int(n == 20), 0, 0, 100, 0, 0)
+    model.drain()
+    outputs = model.outputs
+    assert all(o.bypass for o in outputs[:20])
+    assert [(o.bypass, o.profile) for o in outputs[20:40]] == [(False, 5)] * 20
+    assert model.read(STATUS) == 0x054
+
+    # The same flag with its frame start at symbol 16, still in bypass, leaves the reload to the start profile
+    model = VeqModel(linear_taps=3)
+    load(model, 3, IDENTITY, [0x1000, 0, 0, 0])
+    load(model, 5, IDENTITY, [0x2000, 0, 0, 0])
+    for n in range(18):
+        model.cycle(1, int(n == 16), int(n == 0), 5, 100, 0, 0)
+    model.write(CTRL, 0x30)
+    assert model.read(STATUS) == 0x308
+
+    # A flag 10 symbols before the clear and a frame start 6 after it: short notice, reload at the next frame start
+    model = VeqModel(linear_taps=3)
+    load(model, 3, IDENTITY, [0x1000, 0, 0, 0])
+    load(model, 5, IDENTITY, [0x2000, 0, 0, 0])
+    for n in range(10):
+        model.cycle(1, 0, int(n == 0), 5, 100, 0, 0)
+    model.write(CTRL, 0x30)
+    for n in range(10, 60):
+        model.cycle(1, int(n in (16, 40)), 0, 0, 100, 0, 0)
+    model.drain()
+    outputs = model.outputs
+    assert all(o.bypass for o in outputs[:40])
+    assert [(o.bypass, o.profile) for o in outputs[40:60]] == [(False, 5)] * 20
+    assert model.read(STATUS) & 0x1 == 1
+
+
 def load(model, profile, kernel, row1, spare=(0, 0)):
     model.write(BANK_ADDR, profile << 5)
     for i, q in kernel:
