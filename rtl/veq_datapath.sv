@@ -53,7 +53,7 @@ module veq_datapath #(
   logic [4:0]                   bypass_s9;
   logic [1:0]                   set_gain_s6;
   logic [10:0]                  set_slice_s8;
-  logic [10:0]                  set_slice_s9;
+  logic [2:0]                   set_slice_s9;
   logic [SWAP_CLONES-1:0]       swap_s2;
   logic                         update_next;
   logic                         capture_early;
@@ -85,10 +85,9 @@ module veq_datapath #(
   logic [7:0][7:0]              offsets_s8;
   logic [3:0]                   step;
   logic [2:0]                   code_s9;
-  logic [7:0][7:0]              offsets_s9;
   logic [3:0]                   profile;
-  logic [4:0]                   decision_i_s10;
-  logic [4:0]                   decision_q_s10;
+  logic [4:0]                   decision_i;
+  logic [4:0]                   decision_q;
   logic                         error_i_negative;
   logic                         error_q_negative;
 
@@ -262,27 +261,24 @@ module veq_datapath #(
     .offsets_s8       (offsets_s8),
     .step             (step),
     .code_s9          (code_s9),
-    .offsets_s9       (offsets_s9),
     .profile          (profile)
   );
 
-  // S8 to S10
+  // S8 and S9, and the decision logic of S10
   veq_slicer u_slicer (
     .clk              (clk),
     .scan_en          (scan_en),
     .valid_s6         (valid_s6),
     .valid_s7         (valid_s7),
     .valid_s8         (valid_s8),
-    .valid_s9         (valid_s9),
     .y_code_i_s7      (y_code_i_s7),
     .y_code_q_s7      (y_code_q_s7),
     .gain             (gain),
     .code_s8          (code_s8),
     .offsets_s8       (offsets_s8),
     .code_s9          (code_s9),
-    .offsets_s9       (offsets_s9),
-    .decision_i_s10   (decision_i_s10),
-    .decision_q_s10   (decision_q_s10),
+    .decision_i       (decision_i),
+    .decision_q       (decision_q),
     .error_i_negative (error_i_negative),
     .error_q_negative (error_q_negative)
   );
@@ -291,7 +287,7 @@ module veq_datapath #(
   assign bypass_i_s9 = {regressor_i_s9[0][11], regressor_i_s9[0][11:1]};
   assign bypass_q_s9 = {regressor_q_s9[0][11], regressor_q_s9[0][11:1]};
 
-  // S11
+  // S10 output registers
   veq_output_stage u_output (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -305,8 +301,8 @@ module veq_datapath #(
     .y_q_s7          (y_q_s7),
     .bypass_i_s9     (bypass_i_s9),
     .bypass_q_s9     (bypass_q_s9),
-    .decision_i_s10  (decision_i_s10),
-    .decision_q_s10  (decision_q_s10),
+    .decision_i      (decision_i),
+    .decision_q      (decision_q),
     .profile         (profile),
     .out_valid       (out_valid),
     .out_frame_start (out_frame_start),

@@ -12,8 +12,8 @@ module veq_output_stage (
   input  logic [11:0] y_q_s7,
   input  logic [11:0] bypass_i_s9,
   input  logic [11:0] bypass_q_s9,
-  input  logic [4:0]  decision_i_s10,
-  input  logic [4:0]  decision_q_s10,
+  input  logic [4:0]  decision_i,
+  input  logic [4:0]  decision_q,
   input  logic [3:0]  profile,
   output logic        out_valid,
   output logic        out_frame_start,
@@ -26,18 +26,12 @@ module veq_output_stage (
 
   logic        clk_s8;
   logic        clk_s9;
-  logic        clk_s10;
   logic [11:0] y_i_s8;
   logic [11:0] y_q_s8;
   logic [11:0] y_i_s9;
   logic [11:0] y_q_s9;
-  logic [11:0] sample_i_s10;
-  logic [11:0] sample_q_s10;
-  logic [3:0]  profile_s10;
-  logic        valid_s10;
-  logic        frame_start_s10;
-  logic [1:0]  sample_valid_s10;
-  logic        equalized_s10;
+  logic [1:0]  sample_valid_s9;
+  logic        equalized;
 
   veq_clock_gate u_gate_s8 (
     .clk         (clk),
@@ -53,13 +47,6 @@ module veq_output_stage (
     .gated_clk   (clk_s9)
   );
 
-  veq_clock_gate u_gate_s10 (
-    .clk         (clk),
-    .enable      (valid_s9),
-    .test_enable (scan_en),
-    .gated_clk   (clk_s10)
-  );
-
   // Carry the equalized sample beside the slicer
   always_ff @(posedge clk_s8) begin
     y_i_s8 <= y_i_s7;
@@ -71,41 +58,22 @@ module veq_output_stage (
     y_q_s9 <= y_q_s8;
   end
 
-  // Choose the equalized or the bypassed sample, and take the profile of the symbol
-  always_ff @(posedge clk_s10) begin
-    sample_i_s10[5:0] <= bypass_s9[0] ? bypass_i_s9[5:0] : y_i_s9[5:0];
-    sample_i_s10[11:6] <= bypass_s9[1] ? bypass_i_s9[11:6] : y_i_s9[11:6];
-    sample_q_s10[5:0] <= bypass_s9[2] ? bypass_q_s9[5:0] : y_q_s9[5:0];
-    sample_q_s10[11:6] <= bypass_s9[3] ? bypass_q_s9[11:6] : y_q_s9[11:6];
-    profile_s10 <= profile;
-  end
-
-  // Register valid, frame start and the output selects
-  // Sample valid copies 0 and 1 drive out_i and out_q, and the equalized bit the decisions and the profile.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_s10 <= 1'b0;
-      frame_start_s10 <= 1'b0;
-      equalized_s10 <= 1'b0;
-    end else begin
-      valid_s10 <= valid_s9;
-      frame_start_s10 <= valid_s9 & frame_start_s9;
-      equalized_s10 <= valid_s9 & ~bypass_s9[4];
-    end
-  end
-
+  // Copy valid for the sample masks, one copy each for out_i and out_q
   for (genvar k = 0; k < 2; k++) begin : g_sample_valid
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        sample_valid_s10[k] <= 1'b0;
+        sample_valid_s9[k] <= 1'b0;
       end else begin
-        sample_valid_s10[k] <= valid_s9;
+        sample_valid_s9[k] <= valid_s8;
       end
     end
   end
 
-  // Drive the east pins, with zero in an empty cycle
+  // Mask the decisions and the profile outside equalized symbols
+  assign equalized = valid_s9 & ~bypass_s9[4];
+
+  // Drive the east pins from the decisions and the chosen sample, with zero in an empty cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -116,13 +84,15 @@ module veq_output_stage (
       out_dec_q <= '0;
       out_profile <= '0;
     end else begin
-      out_valid <= valid_s10;
-      out_frame_start <= frame_start_s10;
-      out_i <= sample_i_s10 & {12{sample_valid_s10[0]}};
-      out_q <= sample_q_s10 & {12{sample_valid_s10[1]}};
-      out_dec_i <= decision_i_s10 & {5{equalized_s10}};
-      out_dec_q <= decision_q_s10 & {5{equalized_s10}};
-      out_profile <= profile_s10 & {4{equalized_s10}};
+      out_valid <= valid_s9;
+      out_frame_start <= valid_s9 & frame_start_s9;
+      out_i[5:0] <= (bypass_s9[0] ? bypass_i_s9[5:0] : y_i_s9[5:0]) & {6{sample_valid_s9[0]}};
+      out_i[11:6] <= (bypass_s9[1] ? bypass_i_s9[11:6] : y_i_s9[11:6]) & {6{sample_valid_s9[0]}};
+      out_q[5:0] <= (bypass_s9[2] ? bypass_q_s9[5:0] : y_q_s9[5:0]) & {6{sample_valid_s9[1]}};
+      out_q[11:6] <= (bypass_s9[3] ? bypass_q_s9[11:6] : y_q_s9[11:6]) & {6{sample_valid_s9[1]}};
+      out_dec_i <= decision_i & {5{equalized}};
+      out_dec_q <= decision_q & {5{equalized}};
+      out_profile <= profile & {4{equalized}};
     end
   end
 

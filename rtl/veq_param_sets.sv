@@ -9,13 +9,12 @@ module veq_param_sets (
   input  logic [3:0]      param_profile,
   input  logic [1:0]      set_gain_s6,
   input  logic [10:0]     set_slice_s8,
-  input  logic [10:0]     set_slice_s9,
+  input  logic [2:0]      set_slice_s9,
   output logic [15:0]     gain,
   output logic [2:0]      code_s8,
   output logic [7:0][7:0] offsets_s8,
   output logic [3:0]      step,
   output logic [2:0]      code_s9,
-  output logic [7:0][7:0] offsets_s9,
   output logic [3:0]      profile
 );
 
@@ -69,20 +68,19 @@ module veq_param_sets (
   end
 
   // Select the set of the symbol in each stage
-  // The gain is read at S6, the thresholds and step at S8, the references, corners and profile at S9.
+  // The gain is read at S6, the thresholds, references and step at S8, the corners and profile at S9.
   always_comb begin
     gain[7:0] = set_gain_s6[0] ? gain_q[1][7:0] : gain_q[0][7:0];
     gain[15:8] = set_gain_s6[1] ? gain_q[1][15:8] : gain_q[0][15:8];
     for (int k = 0; k < 8; k++) begin
       offsets_s8[k] = set_slice_s8[k] ? offsets_q[1][k] : offsets_q[0][k];
-      offsets_s9[k] = set_slice_s9[k] ? offsets_q[1][k] : offsets_q[0][k];
     end
     code_s8 = set_slice_s8[8] ? code_q[1] : code_q[0];
     step[1:0] = set_slice_s8[9] ? step_q[1][1:0] : step_q[0][1:0];
     step[3:2] = set_slice_s8[10] ? step_q[1][3:2] : step_q[0][3:2];
-    code_s9 = set_slice_s9[8] ? code_q[1] : code_q[0];
-    profile[1:0] = set_slice_s9[9] ? profile_q[1][1:0] : profile_q[0][1:0];
-    profile[3:2] = set_slice_s9[10] ? profile_q[1][3:2] : profile_q[0][3:2];
+    code_s9 = set_slice_s9[0] ? code_q[1] : code_q[0];
+    profile[1:0] = set_slice_s9[1] ? profile_q[1][1:0] : profile_q[0][1:0];
+    profile[3:2] = set_slice_s9[2] ? profile_q[1][3:2] : profile_q[0][3:2];
   end
 
 endmodule

@@ -5,16 +5,14 @@ module veq_slicer (
   input  logic               valid_s6,
   input  logic               valid_s7,
   input  logic               valid_s8,
-  input  logic               valid_s9,
   input  logic [35:0]        y_code_i_s7,
   input  logic [35:0]        y_code_q_s7,
   input  logic [15:0]        gain,
   input  logic [2:0]         code_s8,
   input  logic [7:0][7:0]    offsets_s8,
   input  logic [2:0]         code_s9,
-  input  logic [7:0][7:0]    offsets_s9,
-  output logic [4:0]         decision_i_s10,
-  output logic [4:0]         decision_q_s10,
+  output logic [4:0]         decision_i,
+  output logic [4:0]         decision_q,
   output logic               error_i_negative,
   output logic               error_q_negative
 );
@@ -22,7 +20,6 @@ module veq_slicer (
   logic                clk_s7;
   logic                clk_s8;
   logic                clk_s9;
-  logic                clk_s10;
   logic [1:0][15:0]    gain_s7;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [27:0]  scaled_i;
@@ -45,9 +42,13 @@ module veq_slicer (
   logic [14:0]         magnitude_q_s9;
   logic [15:1]         above_i_s9;
   logic [15:1]         above_q_s9;
-  logic                i_smaller_s9;
   logic [15:0][7:0]    reference_offset;
   logic [15:0][13:0]   reference;
+  logic [15:0]         beyond_i;
+  logic [15:0]         beyond_q;
+  logic [15:0]         beyond_i_s9;
+  logic [15:0]         beyond_q_s9;
+  logic                i_smaller;
   logic [15:0]         corner_level;
   logic [16:0]         thermometer_i;
   logic [16:0]         thermometer_q;
@@ -61,8 +62,6 @@ module veq_slicer (
   logic [15:0]         level_q;
   logic [3:0]          index_i;
   logic [3:0]          index_q;
-  logic [13:0]         reference_i;
-  logic [13:0]         reference_q;
 
   veq_clock_gate u_gate_s7 (
     .clk         (clk),
@@ -83,13 +82,6 @@ module veq_slicer (
     .enable      (valid_s8),
     .test_enable (scan_en),
     .gated_clk   (clk_s9)
-  );
-
-  veq_clock_gate u_gate_s10 (
-    .clk         (clk),
-    .enable      (valid_s9),
-    .test_enable (scan_en),
-    .gated_clk   (clk_s10)
   );
 
   // Register the gain of the symbol beside y, once per multiply
@@ -145,7 +137,30 @@ module veq_slicer (
     end
   end
 
-  // Register the signs, magnitudes and comparisons
+  // Move the ring offsets onto the levels for the references
+  always_comb begin
+    reference_offset = '0;
+    for (int k = 0; k < 16; k++) begin
+      for (int c = 0; c < 8; c++) begin
+        if (code_s8 == 3'(c) && k < levels(c) && levels(c) - 1 - k <= 7) begin
+          reference_offset[k] = offsets_s8[3'(levels(c) - 1 - k)];
+        end
+      end
+      reference[k] = 14'(256 * (2 * k + 1)) + 14'($signed({reference_offset[k], 1'b0}));
+    end
+  end
+
+  // Compare both magnitudes with the reference of every level for the error sign
+  // The error is negative when |z| > r for z >= 0 and when |z| < r for z < 0, so the sign enters as a carry:
+  // the carry out of |z| + ~r + 1 is |z| >= r, and of |z| + ~r it is |z| > r.
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      beyond_i[k] = 17'({1'b0, magnitude_i} + {1'b0, ~16'(reference[k])} + 17'(negative_i)) >= 17'h10000;
+      beyond_q[k] = 17'({1'b0, magnitude_q} + {1'b0, ~16'(reference[k])} + 17'(negative_q)) >= 17'h10000;
+    end
+  end
+
+  // Register the signs, magnitudes and every comparison
   always_ff @(posedge clk_s9) begin
     negative_i_s9 <= negative_i;
     negative_q_s9 <= negative_q;
@@ -153,21 +168,13 @@ module veq_slicer (
     magnitude_q_s9 <= magnitude_q[14:0];
     above_i_s9 <= above_i;
     above_q_s9 <= above_q;
-    i_smaller_s9 <= magnitude_i < magnitude_q;
+    beyond_i_s9 <= beyond_i;
+    beyond_q_s9 <= beyond_q;
   end
 
-  // Move the ring offsets onto the levels for the references, and find the corner level
+  // Find the corner level
   always_comb begin
-    reference_offset = '0;
     corner_level = '0;
-    for (int k = 0; k < 16; k++) begin
-      for (int c = 0; c < 8; c++) begin
-        if (code_s9 == 3'(c) && k < levels(c) && levels(c) - 1 - k <= 7) begin
-          reference_offset[k] = offsets_s9[3'(levels(c) - 1 - k)];
-        end
-      end
-      reference[k] = 14'(256 * (2 * k + 1)) + 14'($signed({reference_offset[k], 1'b0}));
-    end
     for (int c = 5; c < 8; c++) begin
       if (code_s9 == 3'(c)) begin
         corner_level[levels(c) - corner_size(c) - 1] = 1'b1;
@@ -187,6 +194,8 @@ module veq_slicer (
   end
 
   // Pull the smaller axis of a missing corner point back to the last full level
+  assign i_smaller = magnitude_i_s9 < magnitude_q_s9;
+
   always_comb begin
     corner_i = 1'b0;
     corner_q = 1'b0;
@@ -196,32 +205,26 @@ module veq_slicer (
         corner_q = thermometer_q[levels(c) - corner_size(c)];
       end
     end
-    move_i = corner_i & corner_q & i_smaller_s9;
-    move_q = corner_i & corner_q & ~i_smaller_s9;
+    move_i = corner_i & corner_q & i_smaller;
+    move_q = corner_i & corner_q & ~i_smaller;
     level_i = move_i ? corner_level : level_i_raw;
     level_q = move_q ? corner_level : level_q_raw;
   end
 
-  // Encode the decisions, and compare each magnitude with the reference of its level for the error sign
+  // Encode the decisions, and take the error sign from the comparison of the chosen level
   always_comb begin
     index_i = '0;
     index_q = '0;
-    reference_i = '0;
-    reference_q = '0;
     for (int k = 0; k < 16; k++) begin
       index_i = index_i | (level_i[k] ? 4'(k) : 4'd0);
       index_q = index_q | (level_q[k] ? 4'(k) : 4'd0);
-      reference_i = reference_i | (reference[k] & {14{level_i[k]}});
-      reference_q = reference_q | (reference[k] & {14{level_q[k]}});
     end
-    error_i_negative = negative_i_s9 ? (magnitude_i_s9 < 15'(reference_i)) : (magnitude_i_s9 > 15'(reference_i));
-    error_q_negative = negative_q_s9 ? (magnitude_q_s9 < 15'(reference_q)) : (magnitude_q_s9 > 15'(reference_q));
+    error_i_negative = |(level_i & beyond_i_s9) ^ negative_i_s9;
+    error_q_negative = |(level_q & beyond_q_s9) ^ negative_q_s9;
   end
 
-  always_ff @(posedge clk_s10) begin
-    decision_i_s10 <= {1'b0, index_i} ^ {5{negative_i_s9}};
-    decision_q_s10 <= {1'b0, index_q} ^ {5{negative_q_s9}};
-  end
+  assign decision_i = {1'b0, index_i} ^ {5{negative_i_s9}};
+  assign decision_q = {1'b0, index_q} ^ {5{negative_q_s9}};
 
   // Multiply a signed multiplicand by a Booth-coded multiplier
   // Each row is inverted for a negative digit, and the missing one is added at its least significant bit. The row

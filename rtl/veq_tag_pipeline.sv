@@ -25,7 +25,7 @@ module veq_tag_pipeline #(
   output logic [4:0]             bypass_s9,
   output logic [1:0]             set_gain_s6,
   output logic [10:0]            set_slice_s8,
-  output logic [10:0]            set_slice_s9,
+  output logic [2:0]             set_slice_s9,
   output logic [SWAP_CLONES-1:0] swap_s2,
   output logic                   update_next,
   output logic                   capture_early,
@@ -137,8 +137,8 @@ module veq_tag_pipeline #(
   end
 
   // Fan out the parameter set bit where the slicer and the update read the set
-  // The S6 copies select one gain byte each. Copies 0 to 7 of an S8 or S9 group select one ring offset each, copy 8
-  // the code, and copies 9 and 10 the low and high half of the step (S8) or the profile (S9).
+  // The S6 copies select one gain byte each. S8 copies 0 to 7 select one ring offset each, copy 8 the code, and
+  // copies 9 and 10 the low and high half of the step. S9 copy 0 selects the code, copies 1 and 2 the profile halves.
   for (genvar k = 0; k < 2; k++) begin : g_set_gain_s6
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
@@ -174,9 +174,18 @@ module veq_tag_pipeline #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         set_slice_s8[k] <= 1'b0;
-        set_slice_s9[k] <= 1'b0;
       end else begin
         set_slice_s8[k] <= set_pipe_s7;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_set_slice_s9
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        set_slice_s9[k] <= 1'b0;
+      end else begin
         set_slice_s9[k] <= set_pipe_s8;
       end
     end
