@@ -89,6 +89,8 @@ module veq #(
   logic [3:0]           committed_profile;
   logic [3:0]           pending_target;
   logic                 short_notice;
+  logic                 flag_waiting;
+  logic [3:0]           waiting_profile;
   logic                 active_set;
   logic                 writeback_valid;
   logic [3:0]           writeback_profile;
@@ -192,6 +194,8 @@ module veq #(
     .committed_profile  (committed_profile),
     .pending_target     (pending_target),
     .short_notice       (short_notice),
+    .flag_waiting       (flag_waiting),
+    .waiting_profile    (waiting_profile),
     .short_notice_clear (short_notice_clear),
     .ctrl_bypass        (ctrl_bypass),
     .adapt_enable       (adapt_enable),
@@ -229,6 +233,8 @@ module veq #(
     .pending_target     (pending_target),
     .short_notice       (short_notice),
     .active_set         (active_set),
+    .flag_waiting       (flag_waiting),
+    .waiting_profile    (waiting_profile),
     .writeback_valid    (writeback_valid),
     .writeback_profile  (writeback_profile),
     .prefetch_restart   (prefetch_restart)

@@ -21,6 +21,8 @@ module veq_reg_core #(
   input  logic [3:0]  committed_profile,
   input  logic [3:0]  pending_target,
   input  logic        short_notice,
+  input  logic        flag_waiting,
+  input  logic [3:0]  waiting_profile,
   output logic        short_notice_clear,
   // control
   output logic        ctrl_bypass,
@@ -111,8 +113,8 @@ module veq_reg_core #(
       end else if (select_ctrl) begin
         read_value = {24'd0, start_profile_q, 2'd0, adapt_q, bypass_q};
       end else if (select_status) begin
-        read_value = {20'd0, switch_pending ? pending_target : 4'd0, committed_profile, switch_pending, kernel_valid,
-                      bank_error_q, short_notice};
+        read_value = {12'd0, waiting_profile, 3'd0, flag_waiting, switch_pending ? pending_target : 4'd0,
+                      committed_profile, switch_pending, kernel_valid, bank_error_q, short_notice};
       end else if (select_bank_addr) begin
         read_value = {23'd0, bank_pointer_q};
       end

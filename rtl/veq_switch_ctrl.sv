@@ -25,6 +25,8 @@ module veq_switch_ctrl (
   output logic [3:0] pending_target,
   output logic       short_notice,
   output logic       active_set,
+  output logic       flag_waiting,
+  output logic [3:0] waiting_profile,
   // to the bank controller, valid in the cycle after a commit or a new target
   output logic       writeback_valid,
   output logic [3:0] writeback_profile,
@@ -49,6 +51,9 @@ module veq_switch_ctrl (
   logic [3:0] writeback_profile_q;
   logic       restart_q;
   logic       short_notice_q;
+  logic       waiting_q;
+  logic [3:0] waiting_profile_q;
+  logic [3:0] waiting_count_q;
 
   logic       notice_full;
   logic       frame;
@@ -63,6 +68,10 @@ module veq_switch_ctrl (
   logic       next_forced;
   logic [3:0] next_target;
   logic       new_target;
+  logic       wait_over;
+  logic       still_waiting;
+  logic       new_waiting;
+  logic [3:0] reload_profile;
 
   // Judge the frame start first
   assign notice_full = notice_q == 4'd15;
@@ -79,6 +88,9 @@ module veq_switch_ctrl (
   assign match_target    = in_profile == target_q;
   assign match_committed = commit ? match_target : in_profile == committed_q;
 
+  // Name the forced reload by the waiting flag, fixed at the write that clears bypass
+  assign reload_profile = waiting_q ? waiting_profile_q : start_profile;
+
   always_comb begin
     next_pending = pending_q & ~commit;
     next_forced  = forced_q & ~commit;
@@ -90,13 +102,13 @@ module veq_switch_ctrl (
     end else if (forced_flag) begin
       next_pending = 1'b1;
       next_forced  = 1'b1;
-      next_target  = in_switch ? in_profile : start_profile;
+      next_target  = in_switch ? in_profile : bypass_clear ? reload_profile : target_q;
       new_target   = 1'b1;
     end else if (bypass_clear) begin
       // Show the forced switch pending as soon as bypass clears, and count its notice from the first valid symbol
       next_pending = 1'b1;
       next_forced  = 1'b1;
-      next_target  = start_profile;
+      next_target  = reload_profile;
       new_target   = 1'b1;
     end else if (plain_flag) begin
       if (!next_pending) begin
@@ -144,6 +156,29 @@ module veq_switch_ctrl (
       if (commit) begin
         committed_q  <= target_q;
         active_set_q <= ~active_set_q;
+      end
+    end
+  end
+
+  // Follow the last flag the link has not acted on, in bypass and out of it, whatever bist_en
+  assign wait_over     = waiting_q & in_frame_start & (waiting_count_q == 4'd15);
+  assign still_waiting = waiting_q & ~wait_over;
+  assign new_waiting   = in_switch & ~(still_waiting & (in_profile == waiting_profile_q));
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      waiting_q         <= 1'b0;
+      waiting_profile_q <= '0;
+      waiting_count_q   <= '0;
+    end else if (in_valid) begin
+      if (new_waiting) begin
+        waiting_q         <= 1'b1;
+        waiting_profile_q <= in_profile;
+        waiting_count_q   <= '0;
+      end else if (wait_over) begin
+        waiting_q <= 1'b0;
+      end else if (waiting_q && waiting_count_q != 4'd15) begin
+        waiting_count_q <= waiting_count_q + 4'd1;
       end
     end
   end
@@ -204,6 +239,8 @@ module veq_switch_ctrl (
   assign pending_target    = target_q;
   assign short_notice      = short_notice_q;
   assign active_set        = active_set_q;
+  assign flag_waiting      = waiting_q;
+  assign waiting_profile   = waiting_q ? waiting_profile_q : 4'd0;
   assign writeback_valid   = writeback_valid_q;
   assign writeback_profile = writeback_profile_q;
   assign prefetch_restart  = restart_q;
