@@ -67,6 +67,7 @@
       "+test=adapt",
       "+test=bypass",
       "+test=bisttraffic",
+      "+test=waitflag",
       "+test=regreset",
       "+test=bistport",
       "+test=corereset",

@@ -32,8 +32,9 @@ def ctrl(bypass=0, adapt=0, start=0):
     return bypass | adapt << 1 | start << 4
 
 
-def status(short=0, bank_error=0, kernel_valid=0, pending=0, committed=0, target=0):
-    return short | bank_error << 1 | kernel_valid << 2 | pending << 3 | committed << 4 | target << 8
+def status(short=0, bank_error=0, kernel_valid=0, pending=0, committed=0, target=0, waiting=None):
+    flag = 0 if waiting is None else 1 << 12 | waiting << 16
+    return short | bank_error << 1 | kernel_valid << 2 | pending << 3 | committed << 4 | target << 8 | flag
 
 
 class CaseWriter:
@@ -293,7 +294,7 @@ def case_switch():
 
     # Pending switch cancelled by a flag back to the committed profile
     traffic.run(10, flags={5: 8})
-    writer.read(ADDRESS_STATUS, status(kernel_valid=1, pending=1, committed=13, target=8))
+    writer.read(ADDRESS_STATUS, status(kernel_valid=1, pending=1, committed=13, target=8, waiting=8))
     traffic.run(60, frames=[4, 30], flags={2: 13})
     writer.read(ADDRESS_STATUS, status(kernel_valid=1, committed=13))
 
@@ -668,9 +669,176 @@ def case_bisttraffic():
     return writer.finish()
 
 
+WAIT_CODES = {3: 3, 5: 2, 6: 5}
+
+
+def episode_start(writer):
+    if writer.model.pipeline:
+        raise AssertionError(f"{writer.name}: an episode starts with symbols in flight")
+    return len(writer.model.outputs)
+
+
+def expect_reload(writer, first, flagged, profile):
+    """Outputs from first on are bypassed up to the flagged symbol and carry profile from it on."""
+    seen = [(output.bypass, output.profile) for output in writer.model.outputs[first:]]
+    if len(seen) <= flagged:
+        raise AssertionError(f"{writer.name}: {len(seen)} outputs from output {first}, the flagged symbol is {flagged}")
+    wanted = [(True, 0)] * flagged + [(False, profile)] * (len(seen) - flagged)
+    for index, (got, want) in enumerate(zip(seen, wanted)):
+        if got != want:
+            raise AssertionError(f"{writer.name}: output {first + index} (bypass, profile) is {got}, "
+                                 f"case expects {want}")
+
+
+def reload_episode(writer, traffic, committed, count, frames, flags, waiting, start, target, notice=NOTICE):
+    """Symbols in bypass, STATUS around the clear, then the forced reload with a frame start after notice symbols."""
+    first = episode_start(writer)
+    traffic.run(count, frames=frames, flags=flags)
+    writer.read(ADDRESS_STATUS, status(committed=committed, waiting=waiting))
+    writer.set_ctrl(bypass=0, start=start)
+    writer.read(ADDRESS_STATUS, status(pending=1, committed=committed, target=target, waiting=waiting))
+    traffic.run(notice + 16, frames=[notice])
+    writer.read(ADDRESS_STATUS, status(kernel_valid=1, committed=target))
+    expect_reload(writer, first, count + notice, target)
+    writer.set_ctrl(bypass=1)
+    return target
+
+
+def case_waitflag():
+    writer = CaseWriter("waitflag", "flags in bypass name the forced reload: distance to the clear, frame starts "
+                                    "before and after it, second flags, BIST during the wait")
+    rng = random.Random(9)
+    for profile, code in WAIT_CODES.items():
+        params = ParameterSet(slicer_gain(code), code, 7, (-6, -3, 0, 0, 0, 0, 0, 0))
+        load_profile(writer, profile, base_kernel(rng, 150), params, spare_words(90 + profile))
+    writer.read(ADDRESS_STATUS, status())
+    writer.set_ctrl(adapt=1)
+    traffic = Traffic(writer, 900, WAIT_CODES, 3)
+
+    # Profile 5 flagged at symbol 0 in bypass, cleared with start profile 3 after symbol 2, frame start at 20
+    committed = reload_episode(writer, traffic, 0, 3, [], {0: 5}, waiting=5, start=3, target=5, notice=17)
+
+    # Flag 0 to 20 symbols before the clear with a frame start on the last symbol in bypass
+    for turn, distance in enumerate((0, 1, 2, 8, 15, 16, 20)):
+        others = [profile for profile in WAIT_CODES if profile != committed]
+        flagged, start = others if turn % 2 == 0 else others[::-1]
+        waiting = flagged if distance < NOTICE else None
+        target = start if waiting is None else flagged
+        committed = reload_episode(writer, traffic, committed, 3 + distance, [2 + distance], {2: flagged},
+                                   waiting=waiting, start=start, target=target)
+
+    # Flag 0 and 20 symbols before the clear with no frame start in bypass
+    committed = reload_episode(writer, traffic, committed, 1, [], {0: 6}, waiting=6, start=3, target=6)
+    committed = reload_episode(writer, traffic, committed, 21, [], {0: 3}, waiting=3, start=5, target=3)
+
+    # Count held at its end through 40 symbols, so a frame start at 40 ends the wait
+    committed = reload_episode(writer, traffic, committed, 42, [40], {0: 6}, waiting=None, start=5, target=5)
+
+    # Second flag with another profile names the reload, counted from itself
+    committed = reload_episode(writer, traffic, committed, 23, [20], {0: 3, 10: 6}, waiting=6, start=3, target=6)
+
+    # Second flag with the same profile keeps the first count
+    committed = reload_episode(writer, traffic, committed, 20, [17], {0: 3, 10: 3}, waiting=None, start=5, target=5)
+
+    # Flag with the waiting profile on the frame start that ends the wait waits again
+    committed = reload_episode(writer, traffic, committed, 19, [16], {0: 6, 16: 6}, waiting=6, start=3, target=6)
+
+    # Flag to the committed profile in bypass still names the reload, which always loads
+    committed = reload_episode(writer, traffic, committed, 4, [], {1: 6}, waiting=6, start=5, target=6)
+
+    # Frame start 16 or more after the flag but 10 after the clear: short notice, reload at the next frame start
+    first = episode_start(writer)
+    traffic.run(9, flags={0: 5})
+    writer.read(ADDRESS_STATUS, status(committed=committed, waiting=5))
+    writer.set_ctrl(bypass=0, start=3)
+    traffic.run(12, frames=[10])
+    writer.read(ADDRESS_STATUS, status(short=1, pending=1, committed=committed, target=5))
+    traffic.run(38, frames=[18])
+    writer.read(ADDRESS_STATUS, status(short=1, kernel_valid=1, committed=5))
+    expect_reload(writer, first, 9 + 30, 5)
+    writer.write(ADDRESS_STATUS, 1)
+    committed = 5
+
+    # Switch pending when bypass is set: cancelled, and its flag names the reload
+    traffic.run(12, flags={4: 6})
+    writer.read(ADDRESS_STATUS, status(kernel_valid=1, pending=1, committed=5, target=6, waiting=6))
+    writer.set_ctrl(bypass=1)
+    writer.read(ADDRESS_STATUS, status(committed=5, waiting=6))
+    committed = reload_episode(writer, traffic, committed, 5, [], {}, waiting=6, start=3, target=6)
+
+    # Flag on the first symbol after the clear replaces the named reload
+    first = episode_start(writer)
+    traffic.run(3, flags={0: 5})
+    writer.set_ctrl(bypass=0, start=6)
+    writer.read(ADDRESS_STATUS, status(pending=1, committed=committed, target=5, waiting=5))
+    traffic.run(1, flags={0: 3})
+    writer.read(ADDRESS_STATUS, status(pending=1, committed=committed, target=3, waiting=3))
+    traffic.run(40, frames=[15])
+    writer.read(ADDRESS_STATUS, status(kernel_valid=1, committed=3))
+    expect_reload(writer, first, 3 + NOTICE, 3)
+    writer.set_ctrl(bypass=1)
+    committed = 3
+
+    # Flag waiting through BIST, then a frame start on the first symbol after the clear ends the wait
+    first = episode_start(writer)
+    traffic.run(2, flags={0: 6})
+    traffic.gap(2)
+    traffic.run(20, bist_en=1)
+    traffic.gap(3, bist_en=0)
+    writer.read(ADDRESS_STATUS, status(committed=committed, waiting=6))
+    writer.set_ctrl(bypass=0, start=5)
+    traffic.run(1, frames=[0])
+    writer.read(ADDRESS_STATUS, status(pending=1, committed=committed, target=6))
+    traffic.run(40, frames=[15])
+    writer.read(ADDRESS_STATUS, status(kernel_valid=1, committed=6))
+    expect_reload(writer, first, 22 + NOTICE, 6)
+    writer.set_ctrl(bypass=1)
+    committed = 6
+
+    # Frame start during BIST in bypass ends the wait, because the count runs through BIST
+    traffic.run(6, flags={0: 3})
+    traffic.gap(2)
+    traffic.run(20, frames=[12], bist_en=1)
+    traffic.gap(3, bist_en=0)
+    writer.read(ADDRESS_STATUS, status(committed=committed))
+    committed = reload_episode(writer, traffic, committed, 2, [], {}, waiting=None, start=5, target=5)
+
+    # Out of bypass the switch notice restarts after BIST while the wait count does not
+    writer.set_ctrl(bypass=0, start=5)
+    traffic.run(NOTICE + 20, frames=[NOTICE])
+    traffic.run(6, flags={2: 3})
+    traffic.gap(2)
+    traffic.run(10, bist_en=1)
+    traffic.gap(3, bist_en=0)
+    traffic.run(6, frames=[4])
+    writer.read(ADDRESS_STATUS, status(short=1, pending=1, committed=5, target=3))
+    traffic.run(40, frames=[14])
+    writer.read(ADDRESS_STATUS, status(short=1, kernel_valid=1, committed=3))
+    writer.write(ADDRESS_STATUS, 1)
+    writer.set_ctrl(bypass=1)
+    committed = 3
+
+    # Start profile written again before the first symbol leaves the target fixed at the clear
+    first = episode_start(writer)
+    traffic.run(4)
+    writer.set_ctrl(bypass=0, start=6)
+    writer.set_ctrl(start=5, adapt=0)
+    writer.read(ADDRESS_STATUS, status(pending=1, committed=committed, target=6))
+    writer.read(ADDRESS_CTRL, ctrl(start=5))
+    traffic.run(NOTICE + 16, frames=[NOTICE])
+    writer.read(ADDRESS_STATUS, status(kernel_valid=1, committed=6))
+    expect_reload(writer, first, 4 + NOTICE, 6)
+
+    # Write back and read every row 0
+    writer.set_ctrl(bypass=1)
+    for profile in WAIT_CODES:
+        read_row(writer, profile, 0, TAPS)
+    return writer.finish()
+
+
 def main():
     entries = [case() for case in (case_workload, case_switch, case_bringup, case_adapt, case_bypass,
-                                   case_bisttraffic)]
+                                   case_bisttraffic, case_waitflag)]
     lines = [TITLE] + [f"{name:<12} {words:6d} {outputs:6d}  {description}"
                        for name, words, outputs, description, _ in entries]
     (CASES_DIR / "index.txt").write_text("\n".join(lines) + "\n")

@@ -6,8 +6,9 @@ module veq_tb;
   // Block constants
   localparam int LINEAR_TAPS = 2;
   localparam int TAPS = LINEAR_TAPS + 3;
-  localparam int LATENCY = 11;
+  localparam int LATENCY = 10;
   localparam int BIST_LATENCY = 5;
+  localparam int NOTICE = 16;
   localparam logic [31:0] ID_VALUE = 32'h5645_5100 + LINEAR_TAPS;
 
   // Register addresses
@@ -144,6 +145,11 @@ module veq_tb;
   bit bank_error_shadow = 1'b0;
   logic [31:0] slot_shadow [512];
   bit slot_known [512];
+
+  // Waiting flag as the link left it, from every symbol that the core takes
+  bit waiting_flag = 1'b0;
+  logic [3:0] waiting_profile = '0;
+  int waiting_count = 0;
 
   // Background traffic, the bist_en level of a model case, and a mark of the core reset count
   bit traffic_on = 1'b0;
@@ -397,6 +403,31 @@ module veq_tb;
     return word;
   endfunction
 
+  // Follow the waiting flag for one symbol, frame start first
+  function automatic void follow_flag(bit frame_start, bit switch_flag, logic [3:0] profile);
+    if (waiting_flag) begin
+      waiting_count++;
+      if (frame_start && waiting_count >= NOTICE)
+        waiting_flag = 1'b0;
+    end
+    if (switch_flag && !(waiting_flag && profile == waiting_profile)) begin
+      waiting_flag = 1'b1;
+      waiting_profile = profile;
+      waiting_count = 0;
+    end
+  endfunction
+
+  // STATUS.flag_waiting and STATUS.waiting_profile
+  function automatic logic [31:0] waiting_status();
+    return waiting_flag ? {12'd0, waiting_profile, 3'd0, 1'b1, 12'd0} : 32'd0;
+  endfunction
+
+  // A core reset forgets the waiting flag
+  always @(negedge rst_n) begin
+    waiting_flag = 1'b0;
+    waiting_count = 0;
+  end
+
   // Core is out of reset and past its quiet cycles
   function automatic bit core_ready();
     return rst_n && cycle >= core_release_cycle + CORE_QUIET;
@@ -543,6 +574,7 @@ module veq_tb;
       bist_en <= model_bist_level;
     if (!(valid && core_ready()))
       return 1'b0;
+    follow_flag(frame_start, switch_flag, profile);
     word = symbol_output(sample_i, sample_q, frame_start, kind);
     expected_cycle.push_back(cycle);
     expected_word.push_back(word);
@@ -1071,7 +1103,7 @@ module veq_tb;
     core_hit = (reset_kind & RESET_CORE) != 0;
     ctrl_base = core_hit ? 32'h1 : ctrl_before;
     addr_base = core_hit ? 9'd0 : target;
-    status_base = core_hit ? 32'd0 : {30'd0, error_before, 1'b0};
+    status_base = (core_hit ? 32'd0 : {30'd0, error_before, 1'b0}) | waiting_status();
     ctrl_expected = ctrl_base;
     addr_expected = addr_base;
     target_expected = target_before;
@@ -1350,7 +1382,7 @@ module veq_tb;
     reg_expect(ADDR_CTRL, ctrl_shadow, $sformatf("CTRL after %s and a first access", reset_name(reset_kind)));
     reg_expect(ADDR_BANK_ADDR, 32'(bank_addr_shadow),
                $sformatf("BANK_ADDR after %s and a first access", reset_name(reset_kind)));
-    reg_expect(ADDR_STATUS, {30'd0, bank_error_shadow, 1'b0},
+    reg_expect(ADDR_STATUS, {30'd0, bank_error_shadow, 1'b0} | waiting_status(),
                $sformatf("STATUS after %s and a first access", reset_name(reset_kind)));
     if (variant == 3)
       check_slots(bank_addr_shadow - 9'd1, 1, $sformatf("slot written first after %s", reset_name(reset_kind)));
@@ -1766,6 +1798,7 @@ module veq_tb;
     bit accepted;
     bit frame_start;
     int kind;
+    end_waiting_flag();
     idle_cycles(12);
     reg_write_word(ADDR_CTRL, {24'd0, profile, 2'd0, adapt, 1'b0});
     ctrl_shadow = {24'd0, profile, 2'd0, adapt, 1'b0};
@@ -1782,6 +1815,14 @@ module veq_tb;
       end
     end
     idle_cycles(12);
+  endtask
+
+  // Send the waiting flag's frame start in bypass, so that clearing bypass reloads start_profile
+  task automatic end_waiting_flag();
+    bit accepted;
+    while (waiting_flag)
+      drive_west(1'b1, waiting_count >= NOTICE - 1, 1'b0, 4'd0, 10'(random32()), 10'(random32()), EXPECT_BYPASS,
+                 accepted);
   endtask
 
   task automatic bypass_symbols(int count);
@@ -1885,7 +1926,7 @@ module veq_tb;
           fail("adaptation left the written-back kernel equal to the stored one");
         else
           pass();
-        reg_expect(ADDR_STATUS, {24'd0, profile, 4'd0}, "STATUS after setting bypass");
+        reg_expect(ADDR_STATUS, {24'd0, profile, 4'd0} | waiting_status(), "STATUS after setting bypass");
         $display("veq_tb: write-back reference changed %0d of %0d coefficient halves; CTRL write takes %0d cycles",
                  differing, 2 * TAPS, length);
       end
@@ -1969,6 +2010,8 @@ module veq_tb;
     write_random_profile(profile, row0, row1);
     load_bench_kernel(profile, row0, row1);
     bypass_symbols(30);
+    idle_cycles(12);
+    reg_expect(ADDR_STATUS, waiting_status(), "STATUS after flags in bypass");
     forced_reload(profile, 1'b0, 120, 1'b1);
     reg_expect(ADDR_STATUS, {24'd0, profile, 4'b0101}, "STATUS after a forced reload with a short-notice frame start");
     reg_write_word(ADDR_STATUS, 32'h1);
@@ -1987,7 +2030,11 @@ module veq_tb;
       begin
         index = 0;
         while (index < 120) begin
-          random_symbol(90, 1'b0, core_reset_count_changed() ? EXPECT_BYPASS : EXPECT_FREE, accepted);
+          // Flag the committed profile just before the reset, so that the reset meets a waiting flag
+          if (index == reset_at - 4)
+            drive_west(1'b1, 1'b0, 1'b1, profile, 10'(random32()), 10'(random32()), EXPECT_FREE, accepted);
+          else
+            random_symbol(90, 1'b0, core_reset_count_changed() ? EXPECT_BYPASS : EXPECT_FREE, accepted);
           index++;
         end
       end
@@ -2005,12 +2052,67 @@ module veq_tb;
     for (int j = 0; j < 8; j++)
       expect_equal(64'(seen[j]), 64'(row0[j]), $sformatf("row 0 slot %0d kept over a core reset", j));
     bypass_symbols(40);
+    idle_cycles(12);
+    reg_expect(ADDR_STATUS, waiting_status(), "STATUS after flags in bypass that follow a core reset");
     forced_reload(profile, 1'b0, 120, 1'b1);
     reg_expect(ADDR_STATUS, {24'd0, profile, 4'b0101}, "STATUS after the reload that follows a core reset");
+
+    // A waiting flag names the forced reload in place of start_profile
+    $display("veq_tb: phase forced reload named by a waiting flag");
+    waiting_reload(profile);
 
     // Core reset in test mode, where the pin drives every core reset directly
     $display("veq_tb: phase core reset in test mode");
     test_mode_reset();
+  endtask
+
+  // Flag another profile in bypass, then clear bypass with start_profile still at the committed one while a symbol
+  // arrives in every cycle, so that the clear meets a symbol. The reload must take the flagged profile.
+  task automatic waiting_reload(logic [3:0] committed);
+    logic [3:0] named;
+    logic [31:0] row0 [8];
+    logic [31:0] row1 [4];
+    logic [31:0] ctrl_written;
+    bit accepted;
+    bit written;
+    named = committed + 4'(1 + random_below(15));
+    reg_write_word(ADDR_STATUS, 32'h1);
+    reg_write_word(ADDR_CTRL, 32'h1);
+    ctrl_shadow = 32'h1;
+    write_random_profile(named, row0, row1);
+    load_bench_kernel(named, row0, row1);
+
+    // Flag in bypass, with no frame start after it
+    bypass_symbols(20);
+    end_waiting_flag();
+    drive_west(1'b1, 1'b0, 1'b1, named, 10'(random32()), 10'(random32()), EXPECT_BYPASS, accepted);
+    repeat (5)
+      drive_west(1'b1, 1'b0, 1'b0, 4'(random32()), 10'(random32()), 10'(random32()), EXPECT_BYPASS, accepted);
+    idle_cycles(12);
+    reg_expect(ADDR_STATUS, {12'd0, named, 3'd0, 1'b1, 4'd0, committed, 4'b0000}, "STATUS at the clear");
+    expect_equal(64'(waiting_status()), 64'({12'd0, named, 3'd0, 1'b1, 12'd0}), "bench waiting flag at the clear");
+
+    // Clear bypass under full-rate traffic
+    ctrl_written = {24'd0, committed, 2'd0, 1'b0, 1'b0};
+    written = 1'b0;
+    fork
+      begin
+        reg_write_word(ADDR_CTRL, ctrl_written);
+        written = 1'b1;
+      end
+      while (!written)
+        drive_west(1'b1, 1'b0, 1'b0, 4'(random32()), 10'(random32()), 10'(random32()), EXPECT_BYPASS, accepted);
+    join
+    ctrl_shadow = ctrl_written;
+    idle_cycles(12);
+    reg_expect(ADDR_STATUS, {12'd0, named, 3'd0, 1'b1, named, committed, 4'b1000}, "STATUS after the clear");
+
+    // Frame start at the notice, then the named kernel
+    for (int k = 0; k <= NOTICE + 40; k++)
+      drive_west(1'b1, k == NOTICE, 1'b0, 4'(random32()), 10'(random32()), 10'(random32()),
+                 k < NOTICE ? EXPECT_BYPASS : EXPECT_KERNEL, accepted);
+    idle_cycles(12);
+    reg_expect(ADDR_STATUS, {24'd0, named, 4'b0100}, "STATUS after the reload named by the waiting flag");
   endtask
 
   // Cancel a BIST read by a reset with the clocks stopped, then release the core reset in test mode and drive
@@ -2082,7 +2184,7 @@ module veq_tb;
     ctrl_shadow = 32'h1;
     bank_addr_shadow = 9'd0;
     reg_expect(ADDR_CTRL, 32'h1, "CTRL after a core reset in test mode");
-    reg_expect(ADDR_STATUS, 32'h0, "STATUS after a core reset in test mode");
+    reg_expect(ADDR_STATUS, waiting_status(), "STATUS after a core reset in test mode and flags in bypass");
   endtask
 
   function automatic bit core_reset_count_changed();
