@@ -72,7 +72,6 @@ module veq_tag_pipeline #(
       valid_s6 <= 1'b0;
       valid_s7 <= 1'b0;
       valid_s8 <= 1'b0;
-      valid_s9 <= 1'b0;
       frame_start_s2 <= 1'b0;
       frame_start_s3 <= 1'b0;
       frame_start_s4 <= 1'b0;
@@ -100,7 +99,6 @@ module veq_tag_pipeline #(
       valid_s6 <= valid_s5;
       valid_s7 <= valid_s6;
       valid_s8 <= valid_s7;
-      valid_s9 <= valid_s8;
       frame_start_s2 <= frame_start_s1;
       frame_start_s3 <= frame_start_s2;
       frame_start_s4 <= frame_start_s3;
@@ -120,6 +118,16 @@ module veq_tag_pipeline #(
       set_s3 <= set_s2;
       set_s4 <= set_s3;
       set_s5 <= set_s4;
+    end
+  end
+
+  // Keep valid_s9 apart from the output stage's copies of the same bit, which synthesis would otherwise merge into one
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_s9 <= 1'b0;
+    end else begin
+      valid_s9 <= valid_s8;
     end
   end
 
