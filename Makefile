@@ -144,17 +144,25 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-# Worst setup slack per pipeline stage on the routed block, with the flow's extracted parasitics
+# Sign-off's slow-corner views and parasitics of the signed-off block
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_SLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SIGNOFF_OUT)/liberty$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+SIGNOFF_SLOW_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+
+# Worst setup slack per pipeline stage and loop on the signed-off block, timed as sign-off times it
+STAGE_OUTPUT ?= 10
 stage-check:
-	STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_SDC=$(ECO_RESULTS)/6_final.sdc STAGE_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  STAGE_REPORT=$(WORK_HOME)/reports/stage_slack.txt \
+	@mkdir -p $(WORK_HOME)/reports
+	STAGE_LIBERTY="$(SIGNOFF_SLOW_LIBERTY)" STAGE_ODB=$(SIGNOFF_OUT)/layout/final.odb STAGE_SPEF=$(SIGNOFF_SLOW_SPEF) \
+	  STAGE_SDC=constraints/veq.sdc STAGE_SETUP_REPORT=$(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/setup.rpt \
+	  STAGE_OUTPUT=$(STAGE_OUTPUT) STAGE_REPORT=$(WORK_HOME)/reports/stage_slack.txt \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/stage_slack.tcl
 
 # Sign-off of the block after the ECO, then every check of the project's own, failing at the end if any failed
-SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-OWN_CHECKS = stage-check reset-check scan-check fanout-check outline-check
+OWN_CHECKS = stage-check reset-check scan-check fanout-check outline-check power-sources-check
 
 signoff: eco
 	@status=0; \
@@ -164,6 +172,37 @@ signoff: eco
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# Figures of the integration guide: clock insertion delay and skew at the slow and fast corners with sign-off's
+# parasitics, then power and the drop of each rail from the sign-off report
+CLOCK_REPORTS ?= $(WORK_HOME)/reports/clock
+
+.PHONY: integration-figures power-sources power-sources-check units-picture
+integration-figures: $(SRAM_VIEWS)
+	@mkdir -p $(CLOCK_REPORTS)
+	for corners in slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C; do \
+	  cells=$${corners%%:*}; sram=$${corners##*:}; \
+	  CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SDC=constraints/veq.sdc CLOCK_CORNER=$$cells \
+	    CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$cells.spef CLOCK_REPORT=$(CLOCK_REPORTS)/$$cells.txt \
+	    CLOCK_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$cells.lib $(WORK_HOME)/kit/RM_IHPSG13_1P_64x64_c2_bm_bist_$$sram.lib" \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/clock_report.tcl || exit 1; \
+	done
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  [print(name, "%.3f" % report["figures"][name]) for name in ("power_mw", "clock_power_mw", "sequential_power_mw", \
+	    "combinational_power_mw", "macro_power_mw", "leakage_power_mw")]; \
+	  [print("ir", item["name"], item["text"]) for item in report["checks"]["ir"]["items"]]' $(SIGNOFF_OUT)/report.json
+
+# Feed points of each supply under the top level's assumed TopMetal2 straps, for [power] in the sign-off configuration
+POWER_DEF ?= $(ECO_RESULTS)/6_final.def
+power-sources:
+	@$(PYTHON_EXE) scripts/power_sources.py $(POWER_DEF)
+
+power-sources-check:
+	$(PYTHON_EXE) scripts/power_sources.py $(POWER_DEF) --check signoff/veq.toml
+
+# Picture of the final block with its units coloured, for the integration guide
+units-picture:
+	$(PYTHON_EXE) scripts/unit_picture.py $(ECO_RESULTS)/6_final.odb doc/images/units.png
 
 # Floorplan and scan targets on a placed database
 CHECK_ODB ?= $(RESULTS)/3_place.odb
@@ -194,19 +233,24 @@ bench:
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/veq.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j 4
 
-# Register fanout with the clone list on the final database, against global placement before repair
-REGFAN_ODB ?= $(ECO_RESULTS)/6_final.odb
-REGFAN_SDC ?= $(ECO_RESULTS)/6_final.sdc
-REGFAN_SPEF ?= $(ECO_RESULTS)/6_final.spef
+# Register fanout on the signed-off block, with the clone list against the figures of a placed run without clones
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/veq/base
+REGFAN_BEFORE_TSV ?= runs/clone_free_placement.tsv
 
-.PHONY: fanout-check outline-check
-fanout-check: $(WORK_HOME)/kit/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+.PHONY: fanout-check fanout-before outline-check
+fanout-check:
 	@mkdir -p $(REPORTS)
-	REGFAN_ODB=$(REGFAN_ODB) REGFAN_SDC=$(REGFAN_SDC) REGFAN_SPEF=$(REGFAN_SPEF) \
-	  REGFAN_BEFORE_ODB=$(RESULTS)/3_3_place_gp.odb REGFAN_BEFORE_SDC=$(RESULTS)/3_place.sdc REGFAN_SRAM_LIB=$< \
-	  REGFAN_REPORT=$(REPORTS)/register_fanout.txt \
-	  openroad -no_init -no_splash -threads 1 -exit scripts/register_fanout.tcl
+	REGFAN_LIBERTY="$(SIGNOFF_SLOW_LIBERTY)" REGFAN_ODB=$(SIGNOFF_OUT)/layout/final.odb REGFAN_SPEF=$(SIGNOFF_SLOW_SPEF) \
+	  REGFAN_SDC=constraints/veq.sdc REGFAN_BEFORE_TSV=$(REGFAN_BEFORE_TSV) REGFAN_REPORT=$(REPORTS)/register_fanout.txt \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/register_fanout.tcl
+
+# Write the clone list's before figures from the placed database of a run without clones
+REGFAN_BEFORE_RUN ?= $(notdir $(basename $(REGFAN_BEFORE_TSV)))
+fanout-before: $(WORK_HOME)/kit/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+	CLONE_MODE=before REGFAN_LIBERTY="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $<" \
+	  REGFAN_SDC=constraints/veq.sdc REGFAN_BEFORE_ODB=$(RESULTS)/3_place.odb REGFAN_BEFORE_RUN="$(REGFAN_BEFORE_RUN)" \
+	  REGFAN_BEFORE_TSV=$(REGFAN_BEFORE_TSV) \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/register_fanout.tcl
 
 # Outline and top layers of the final GDS
 OUTLINE_GDS ?= $(ECO_RESULTS)/6_final.gds
@@ -227,4 +271,18 @@ scan-check:
 	python3 scripts/scan_check.py $(NETLIST) $(SIM_DIR)/scan_check
 
 # Everything that CI runs
-ci: model-test check-cases bench ci-place early
+# Run the function checks beside the flow through global placement, which share no files
+.PHONY: ci-function ci-layout
+ci-function:
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory check-cases
+	$(MAKE) --no-print-directory bench
+
+ci-layout: ci-place
+	$(MAKE) --no-print-directory early
+
+ci:
+	$(MAKE) --no-print-directory -j 2 -O ci-function ci-layout
+
+# Hand-off views
+include flow/views.mk

@@ -1,79 +1,41 @@
 # Register fanout and clone list
 
-set liberty_files [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set register_masters {^sg13g2_s?df}
 set repeater_masters {^sg13g2_(buf|inv|dlygate)}
 
-# Load a database at the slow corner and time it
-proc load_timing {odb sdc spef} {
-  global liberty_files
-  foreach liberty $liberty_files {
-    read_liberty $liberty
-  }
-  read_db $odb
-  read_sdc $sdc
-  if {$spef ne ""} {
-    read_spef $spef
-  } else {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    estimate_parasitics -placement
-  }
-}
-
-# Find the worst setup slack at the outputs of every register
-proc register_slacks {} {
-  global register_masters
-  set slacks [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp $register_masters [[$inst getMaster] getName]]} {
-      dict set slacks [string map {\\ {}} [$inst getName]] INF
-    }
-  }
-  foreach pin [concat [get_pins -quiet */Q] [get_pins -quiet */Q_N]] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    if {![regexp $register_masters [[$inst getMaster] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set name [string map {\\ {}} [$inst getName]]
-    set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack] || abs($slack) > 1e6} {
-      set slack INF
-    }
-    if {$slack ne "INF" && ([dict get $slacks $name] eq "INF" || $slack < [dict get $slacks $name])} {
-      dict set slacks $name $slack
-    }
-  }
-  return $slacks
-}
-
-# Stop with a failure, ending the timing process if it still runs
 proc fail {message} {
-  global before_pipe
-  if {[info exists before_pipe]} {
-    catch {exec kill {*}[pid $before_pipe]}
-    catch {close $before_pipe}
-  }
   puts "FAIL register fanout: $message"
   exit 1
 }
 
+# Pick the mode: before writes the figures of a placed run without the clones, after checks the final block
+set mode after
+if {[info exists ::env(CLONE_MODE)]} {
+  set mode $::env(CLONE_MODE)
+}
+if {$mode ni {before after}} {
+  fail "CLONE_MODE $mode is neither before nor after"
+}
+
 # Check the inputs
-foreach name {REGFAN_ODB REGFAN_SDC REGFAN_BEFORE_ODB REGFAN_REPORT REGFAN_SRAM_LIB} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
+set required(before) {REGFAN_LIBERTY REGFAN_SDC REGFAN_BEFORE_ODB REGFAN_BEFORE_RUN REGFAN_BEFORE_TSV}
+set required(after) {REGFAN_LIBERTY REGFAN_SDC REGFAN_ODB REGFAN_SPEF REGFAN_BEFORE_TSV REGFAN_REPORT}
+foreach name $required($mode) {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
 }
-if {![info exists ::env(REGFAN_BEFORE_SDC)]} {
-  set ::env(REGFAN_BEFORE_SDC) $::env(REGFAN_SDC)
+set inputs [concat $::env(REGFAN_LIBERTY) [list $::env(REGFAN_SDC)]]
+if {$mode eq "before"} {
+  lappend inputs $::env(REGFAN_BEFORE_ODB)
+} else {
+  lappend inputs $::env(REGFAN_ODB) $::env(REGFAN_SPEF) $::env(REGFAN_BEFORE_TSV)
 }
-set spef [expr {[info exists ::env(REGFAN_SPEF)] ? $::env(REGFAN_SPEF) : ""}]
-foreach name {REGFAN_ODB REGFAN_SDC REGFAN_BEFORE_ODB REGFAN_BEFORE_SDC REGFAN_SRAM_LIB REGFAN_SPEF} {
-  if {[info exists ::env($name)] && $::env($name) ne "" && ![file readable $::env($name)]} {
-    fail "$name $::env($name) cannot be read"
+foreach file $inputs {
+  if {![file readable $file]} {
+    fail "$file cannot be read"
   }
 }
-lappend liberty_files $::env(REGFAN_SRAM_LIB)
 
 # Read the limit, which may only be lowered from the specification's 16
 set specified_limit 16
@@ -84,45 +46,6 @@ if {[info exists ::env(REGFAN_LIMIT)]} {
   }
   set fanout_limit $::env(REGFAN_LIMIT)
   puts "Limit lowered to $fanout_limit by REGFAN_LIMIT"
-}
-
-# Time the database before repair in a process of its own, because one session holds one database
-if {[info exists ::env(REGFAN_SLACK_ONLY)]} {
-  load_timing $::env(REGFAN_BEFORE_ODB) $::env(REGFAN_BEFORE_SDC) ""
-  dict for {name slack} [register_slacks] {
-    puts "SLACK $name $slack"
-  }
-  exit 0
-}
-puts "Timing $::env(REGFAN_BEFORE_ODB) with $::env(REGFAN_BEFORE_SDC) in a second process"
-set ::env(REGFAN_SLACK_ONLY) 1
-set before_pipe [open [list | openroad -no_init -no_splash -threads 1 -exit [info script] 2>@1] r]
-unset ::env(REGFAN_SLACK_ONLY)
-
-# Load the checked database
-puts "Checking $::env(REGFAN_ODB) with $::env(REGFAN_SDC)[expr {$spef ne "" ? " and $spef" : ", parasitics estimated from placement"}]"
-if {[catch {load_timing $::env(REGFAN_ODB) $::env(REGFAN_SDC) $spef} message]} {
-  fail "loading $::env(REGFAN_ODB): $message"
-}
-set block [ord::get_db_block]
-
-# Datapath registers held to the limit
-# These are the registers of the forward path and the update loop, which all live in u_datapath: input
-# registers, basis, delay line, tap operands, products, regressors, error signs, steps, accumulators, coefficients,
-# staging registers, sum tree, slicer, parameter sets, symbol tags and output registers. Synthesis names a register
-# after the top-level net that it drives, so the output registers appear as out_* and the swap, staging, parameter
-# and adaptation strobes that the controllers hand to the datapath under their port names. Resets and scan enable
-# come from ports and reset synchronizers, so they are outside the rule.
-set datapath_patterns {
-  u_datapath.*
-  out_*
-  tag_*
-  adapt_enable*
-  stage_load_early*
-  save_early*
-  param_load_early*
-  param_set_select*
-  param_profile*
 }
 
 # Count the loads of a net, through buffers, inverters and delay cells
@@ -184,6 +107,9 @@ proc net_source {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return [list constant [$inst getName]]
+    }
     if {![regexp $repeater_masters $master]} {
       return [list pin [$inst getName] [[$driver getMTerm] getName] $inverted]
     }
@@ -217,8 +143,177 @@ proc register_name {inst_name} {
   return $name
 }
 
+# Load the design at the slow corner in functional mode
+proc load_design {odb spef} {
+  foreach liberty $::env(REGFAN_LIBERTY) {
+    read_liberty $liberty
+  }
+  puts "Reading $odb"
+  read_db $odb
+  unset -nocomplain ::env(SIGNOFF_MODE)
+  set ::env(VEQ_MODE) func
+  set ::env(VEQ_FREE_SCAN_ENABLE) 0
+  if {$spef eq ""} {
+    read_sdc $::env(REGFAN_SDC)
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+    return
+  }
+
+  # Time the routed block as sign-off does, reading the parasitics again after the constraints have asked for
+  # clock arrivals, so that their output loads reach the delay calculation
+  puts "Reading $spef"
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(REGFAN_SDC)
+  set_operating_conditions -analysis_type on_chip_variation
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
+  read_spef $spef
+}
+
+# Measure the loads and the worst setup slack at the outputs of every register
+proc measure_registers {} {
+  global register_masters
+  set registers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $register_masters [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr loads [net_loads [$iterm getNet]]
+      }
+    }
+    dict set registers [string map {\\ {}} [$inst getName]] [list $loads INF]
+  }
+  foreach pin [concat [get_pins -quiet */Q] [get_pins -quiet */Q_N]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    if {![dict exists $registers $name] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      continue
+    }
+    lassign [dict get $registers $name] loads worst
+    if {$worst eq "INF" || $slack < $worst} {
+      dict set registers $name [list $loads $slack]
+    }
+  }
+  return $registers
+}
+
+# Keep the lower of two slacks, where an unconstrained one gives way
+proc lower_slack {first second} {
+  if {$first eq "INF" || ($second ne "INF" && $second < $first)} {
+    return $second
+  }
+  return $first
+}
+
+# Print a slack to the picosecond
+proc shown {slack} {
+  if {[string is double -strict $slack]} {
+    return [format %.3f $slack]
+  }
+  return $slack
+}
+
+# Write the figures of the run without the clones, one line per RTL register
+if {$mode eq "before"} {
+  load_design $::env(REGFAN_BEFORE_ODB) ""
+  puts "Measuring the registers"
+  set registers [measure_registers]
+  if {![dict size $registers]} {
+    fail "no registers found in $::env(REGFAN_BEFORE_ODB)"
+  }
+  set rows [dict create]
+  dict for {name entry} $registers {
+    lassign $entry loads slack
+    set register [register_name $name]
+    if {![dict exists $rows $register]} {
+      dict set rows $register [list 0 0 INF]
+    }
+    lassign [dict get $rows $register] bits most worst
+    dict set rows $register [list [incr bits] [expr {max($most, $loads)}] [lower_slack $worst $slack]]
+  }
+  set handle [open $::env(REGFAN_BEFORE_TSV) w]
+  puts $handle "# Register loads and worst setup slack at the register outputs, the before figures of the clone list"
+  puts $handle "# Generated by scripts/register_fanout.tcl with CLONE_MODE=before from the placed run below"
+  puts $handle "# run\t$::env(REGFAN_BEFORE_RUN)"
+  puts $handle "# database\t[file normalize $::env(REGFAN_BEFORE_ODB)]"
+  puts $handle "# timing\tslow corner, functional mode, parasitics estimated from placement, ideal clocks"
+  puts $handle "# registers\t[dict size $registers]"
+  puts $handle "register\tbits\tloads\tslack_ns"
+  foreach register [lsort [dict keys $rows]] {
+    lassign [dict get $rows $register] bits most worst
+    puts $handle "$register\t$bits\t$most\t[shown $worst]"
+  }
+  close $handle
+  puts "Wrote [dict size $rows] RTL registers of [dict size $registers] flip-flops to $::env(REGFAN_BEFORE_TSV)"
+  exit 0
+}
+
+# Read the figures of the run without the clones
+set before [dict create]
+set before_header [dict create]
+set handle [open $::env(REGFAN_BEFORE_TSV)]
+set line_number 0
+foreach line [split [string trimright [read $handle] \n] \n] {
+  incr line_number
+  if {[regexp {^# ([a-z]+)\t(.*)$} $line -> key value]} {
+    dict set before_header $key $value
+  } elseif {[string match "#*" $line] || $line eq "register\tbits\tloads\tslack_ns"} {
+    continue
+  } elseif {[regexp {^(\S+)\t([0-9]+)\t([0-9]+)\t(-?[0-9.]+|INF)$} $line -> register bits loads slack]} {
+    dict set before $register [list $bits $loads $slack]
+  } else {
+    close $handle
+    fail "$::env(REGFAN_BEFORE_TSV) line $line_number cannot be read: $line"
+  }
+}
+close $handle
+foreach key {run database registers} {
+  if {![dict exists $before_header $key]} {
+    fail "$::env(REGFAN_BEFORE_TSV) names no $key"
+  }
+}
+if {![dict size $before]} {
+  fail "$::env(REGFAN_BEFORE_TSV) lists no registers"
+}
+puts "Read [dict size $before] RTL registers of run [dict get $before_header run]"
+
+# Load the final block
+if {[catch {load_design $::env(REGFAN_ODB) $::env(REGFAN_SPEF)} message]} {
+  fail "loading $::env(REGFAN_ODB): $message"
+}
+set block [ord::get_db_block]
+
+# Datapath registers held to the limit
+# These are the registers of the forward path and the update loop, which all live in u_datapath: input
+# registers, basis, delay line, tap operands, products, regressors, error signs, steps, accumulators, coefficients,
+# staging registers, sum tree, slicer, parameter sets, symbol tags and output registers. Synthesis names a register
+# after the top-level net that it drives, so the output registers appear as out_* and the swap, staging, parameter
+# and adaptation strobes that the controllers hand to the datapath under their port names. Resets and scan enable
+# come from ports and reset synchronizers, so they are outside the rule.
+set datapath_patterns {
+  u_datapath.*
+  out_*
+  tag_*
+  adapt_enable*
+  stage_load_early*
+  save_early*
+  param_load_early*
+  param_set_select*
+  param_profile*
+}
+
 # Measure every register
-set fanout [dict create]
+puts "Measuring the registers"
+set after [measure_registers]
 set in_rule [dict create]
 set clone_groups [dict create]
 set used_patterns [dict create]
@@ -227,13 +322,6 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
-  set loads 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      incr loads [net_loads [$iterm getNet]]
-    }
-  }
-  dict set fanout $name $loads
   set rule 0
   foreach pattern $datapath_patterns {
     if {[string match $pattern $name]} {
@@ -251,6 +339,7 @@ foreach inst [$block getInsts] {
     dict lappend clone_groups [list [net_source [$data getNet]] [clock_source [$clock getNet]]] $name
   }
 }
+set fanout [dict map {name entry} $after {lindex $entry 0}]
 puts "Measured [dict size $fanout] registers, [llength [lmap rule [dict values $in_rule] {expr {$rule ? 1 : [continue]}}]] in the datapath rule"
 if {![dict size $fanout]} {
   fail "no registers found"
@@ -268,6 +357,7 @@ proc emit {line} {
   puts $report $line
 }
 emit [format "Register fanout through buffers and inverters, limit %d (specification %d)" $fanout_limit $specified_limit]
+emit "database: $::env(REGFAN_ODB)"
 emit ""
 emit [format "%7s  %-8s %s" loads rule register]
 set ranked [lsort -stride 2 -index 1 -integer -decreasing $fanout]
@@ -303,99 +393,104 @@ foreach scope {datapath other} {
   set over($scope) $bits
 }
 
-# Collect the slack of every register before repair
-set before [dict create]
-set child_log {}
-while {[gets $before_pipe line] >= 0} {
-  if {[regexp {^SLACK (\S+) (\S+)$} $line -> name slack]} {
-    dict set before $name $slack
-  } else {
-    lappend child_log $line
-  }
-}
-set status [catch {close $before_pipe}]
-unset before_pipe
-if {$status || ![dict size $before]} {
-  puts [join [lrange $child_log end-20 end] "\n"]
-  fail "timing of $::env(REGFAN_BEFORE_ODB) failed"
-}
-puts "Timed [dict size $before] registers before repair"
-set after [register_slacks]
-
-# Keep the lower of two slacks, where a missing figure wins and an unconstrained one gives way
-proc lower_slack {first second} {
-  if {"missing" in [list $first $second]} {
-    return missing
-  }
-  if {$first eq "INF" || ($second ne "INF" && $second < $first)} {
-    return $second
-  }
-  return $first
-}
-
-# List the cloned registers whose copies together drive more than the limit
+# Gather the clone sets into rows of RTL registers
 # A clone set holds the copies of one bit, and a row gathers every bit and tap of the same RTL registers.
 set rows [dict create]
 set clone_sets 0
+set clone_registers 0
 dict for {key members} $clone_groups {
-  if {[llength $members] < 2 || [lindex $key 0 0] in {unconnected undriven}} {
-    continue
-  }
-  set loads [lmap name $members {dict get $fanout $name}]
-  set combined [tcl::mathop::+ {*}$loads]
-  if {$combined <= $fanout_limit} {
+  if {[llength $members] < 2 || [lindex $key 0 0] in {unconnected undriven constant}} {
     continue
   }
   incr clone_sets
-  set register [join [lsort -unique [lmap name $members {register_name $name}]] " + "]
+  incr clone_registers [llength $members]
+  set loads [lmap name $members {dict get $fanout $name}]
+  set combined [tcl::mathop::+ {*}$loads]
+  set names [lsort -unique [lmap name $members {register_name $name}]]
+  set register [join $names " + "]
   if {![dict exists $rows $register]} {
-    dict set rows $register [list 0 0 0 0 INF INF]
+    dict set rows $register [dict create sets 0 copies 0 per_copy 0 combined 0 slack INF names $names]
   }
-  lassign [dict get $rows $register] sets copies per_copy row_combined row_before row_after
+  set row [dict get $rows $register]
+  dict incr row sets
+  dict set row copies [expr {max([dict get $row copies], [llength $members])}]
+  dict set row per_copy [expr {max([dict get $row per_copy], [tcl::mathfunc::max {*}$loads])}]
+  dict set row combined [expr {max([dict get $row combined], $combined)}]
   foreach name $members {
-    set row_before [lower_slack $row_before [expr {[dict exists $before $name] ? [dict get $before $name] : "missing"}]]
-    set row_after [lower_slack $row_after [expr {[dict exists $after $name] ? [dict get $after $name] : "missing"}]]
+    dict set row slack [lower_slack [dict get $row slack] [lindex [dict get $after $name] 1]]
   }
-  dict set rows $register [list [incr sets] [expr {max($copies, [llength $members])}] \
-    [expr {max($per_copy, [tcl::mathfunc::max {*}$loads])}] [expr {max($row_combined, $combined)}] $row_before $row_after]
+  dict set rows $register $row
 }
 
-emit ""
-emit "Cloned registers whose copies together drive more than $fanout_limit loads, with the worst setup slack at the copies"
-emit "before: $::env(REGFAN_BEFORE_ODB)"
-emit "after:  $::env(REGFAN_ODB)"
-emit ""
-emit [format "%5s %6s %8s %8s %10s %10s  %s" bits copies "per copy" combined "before ns" "after ns" register]
-set missing_slack 0
-foreach {register entry} [lsort -stride 2 -index {1 3} -integer -decreasing $rows] {
-  lassign $entry sets copies per_copy combined row_before row_after
-  foreach slack [list $row_before $row_after] {
-    if {$slack eq "missing"} {
-      incr missing_slack
-    }
+# Map each row to the registers of the run without the clones, by RTL name
+set unmapped {}
+dict for {register row} $rows {
+  set found [lmap name [dict get $row names] {expr {[dict exists $before $name] ? $name : [continue]}}]
+  if {![llength $found]} {
+    lappend unmapped $register
+    continue
   }
-  set shown [lmap slack [list $row_before $row_after] {
-    if {[string is double -strict $slack]} {
-      format "%.3f" $slack
-    } else {
-      set slack
-    }
-  }]
-  emit [format "%5d %6d %8d %8d %10s %10s  %s" $sets $copies $per_copy $combined {*}$shown $register]
+  set most 0
+  set slack INF
+  foreach name $found {
+    lassign [dict get $before $name] bits loads worst
+    set most [expr {max($most, $loads)}]
+    set slack [lower_slack $slack $worst]
+  }
+  dict set rows $register before_names $found
+  dict set rows $register before_loads $most
+  dict set rows $register before_slack $slack
 }
-emit [format "%d clone sets in %d rows" $clone_sets [dict size $rows]]
+
+# Write the clone list
+emit ""
+emit "Cloned registers, with the loads and the worst setup slack at the register outputs before and after cloning"
+emit "before: run [dict get $before_header run], [dict get $before_header database]"
+emit "        [dict get $before_header timing], [dict get $before_header registers] flip-flops"
+emit "after:  $::env(REGFAN_ODB), parasitics $::env(REGFAN_SPEF)"
+emit "        slow corner, functional mode, propagated clocks, [dict size $fanout] flip-flops"
+emit ""
+emit [format "%5s %6s %8s %8s %8s %10s %10s  %s" bits copies "loads" "per copy" combined \
+  "before ns" "after ns" register]
+set order [lsort -integer -decreasing -index 0 [lmap {register row} $rows {list [dict get $row combined] $register}]]
+foreach item $order {
+  set register [lindex $item 1]
+  set row [dict get $rows $register]
+  if {$register in $unmapped} {
+    emit [format "%5d %6d %8s %8d %8d %10s %10s  %s (no register before)" [dict get $row sets] \
+      [dict get $row copies] - [dict get $row per_copy] [dict get $row combined] - \
+      [shown [dict get $row slack]] $register]
+    continue
+  }
+  emit [format "%5d %6d %8d %8d %8d %10s %10s  %s" [dict get $row sets] [dict get $row copies] \
+    [dict get $row before_loads] [dict get $row per_copy] [dict get $row combined] \
+    [shown [dict get $row before_slack]] [shown [dict get $row slack]] $register]
+  if {[dict get $row before_names] ne [dict get $row names]} {
+    emit [format "%62s before: %s" "" [join [dict get $row before_names] " + "]]
+  }
+}
+emit [format "%d clone sets in %d rows: %d registers, %d above one per set" \
+  $clone_sets [dict size $rows] $clone_registers [expr {$clone_registers - $clone_sets}]]
+emit "loads: most loads of one bit before cloning; per copy and combined: most loads of one copy and of one set after"
 close $report
 puts "Wrote $::env(REGFAN_REPORT)"
 
 # Judge
+set failures {}
 if {!$clone_sets} {
-  fail "no cloned registers found"
+  lappend failures "no cloned registers found"
 }
-if {$missing_slack} {
-  fail "$missing_slack slack figures missing, the databases hold different registers"
+if {[llength $unmapped]} {
+  lappend failures "[llength $unmapped] cloned registers have no register in run [dict get $before_header run]: [join $unmapped {, }]"
 }
 if {$over(datapath)} {
-  fail [format "%d datapath register bits drive more than %d loads" $over(datapath) $fanout_limit]
+  lappend failures [format "%d datapath register bits drive more than %d loads" $over(datapath) $fanout_limit]
+}
+foreach failure $failures {
+  puts "FAIL register fanout: $failure"
+}
+if {[llength $failures]} {
+  exit 1
 }
 puts [format "PASS register fanout: every datapath register drives %d loads or fewer" $fanout_limit]
 exit 0

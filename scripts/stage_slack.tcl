@@ -1,98 +1,416 @@
 # Worst setup slack per pipeline stage
 
-# The database, its constraints and the report path come from the environment
-foreach name {STAGE_ODB STAGE_SDC STAGE_REPORT} {
-  if {![info exists ::env($name)]} {
-    puts "FAIL stage slack: $name is not set"
-    exit 1
+proc fail {message} {
+  puts "FAIL stage slack: $message"
+  exit 1
+}
+
+# Check the inputs
+foreach name {STAGE_LIBERTY STAGE_ODB STAGE_SPEF STAGE_SDC STAGE_SETUP_REPORT STAGE_REPORT} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    fail "$name is not set"
   }
 }
-set spread_limit 1.8
-
-# Map register names to stages: most carry their stage as a suffix, the rest are listed here
-set named_stages {
-  {u_datapath\..*accumulator_[iq]}  11 update
-  {u_datapath\..*coefficient_[iq]}  11 update
-  {^out_}                           11 forward
-  {u_datapath\..*delayed_[iq]}       4 forward
-  {u_datapath\..*v3_previous_[iq]}   4 forward
+foreach file [concat $::env(STAGE_LIBERTY) [list $::env(STAGE_ODB) $::env(STAGE_SPEF) $::env(STAGE_SDC) \
+    $::env(STAGE_SETUP_REPORT)]] {
+  if {![file readable $file]} {
+    fail "$file cannot be read"
+  }
 }
 
-# Load the placed or routed design at the slow corner
-set liberty_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $liberty_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $liberty_dir/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+# Take the output stage, 10 once the output registers take the decisions, 11 while they copy S10
+set output_stage 10
+if {[info exists ::env(STAGE_OUTPUT)]} {
+  set output_stage $::env(STAGE_OUTPUT)
+}
+if {$output_stage ni {10 11}} {
+  fail "STAGE_OUTPUT $output_stage is neither 10 nor 11"
+}
+set update_stage 11
+
+# Read the spread limit, which may only be lowered from the specification's 1.8 ns
+set specified_spread 1.8
+set spread_limit $specified_spread
+if {[info exists ::env(STAGE_SPREAD)]} {
+  if {![string is double -strict $::env(STAGE_SPREAD)] || $::env(STAGE_SPREAD) > $specified_spread} {
+    fail "STAGE_SPREAD $::env(STAGE_SPREAD) is not a number of at most $specified_spread"
+  }
+  set spread_limit $::env(STAGE_SPREAD)
+  puts "Spread limit lowered to $spread_limit ns by STAGE_SPREAD"
+}
+
+# Read the worst slack of the sign-off setup report
+set reported {}
+set handle [open $::env(STAGE_SETUP_REPORT)]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*(-?[0-9]+\.[0-9]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+    lappend reported $slack
+  }
+}
+close $handle
+if {![llength $reported]} {
+  fail "no slack found in $::env(STAGE_SETUP_REPORT)"
+}
+set reported_worst [tcl::mathfunc::min {*}$reported]
+puts "Sign-off setup report: [llength $reported] paths, worst slack $reported_worst ns"
+
+# Load the routed block as sign-off times it at the slow corner in functional mode
+# The constraints ask for clock arrivals to set the port budgets, so the parasitics are read again after them: a
+# load set after that point reaches the delay calculation only through a fresh read.
+foreach liberty $::env(STAGE_LIBERTY) {
+  read_liberty $liberty
+}
+puts "Reading $::env(STAGE_ODB)"
 read_db $::env(STAGE_ODB)
+puts "Reading $::env(STAGE_SPEF)"
+read_spef $::env(STAGE_SPEF)
+set ::clock_tree_built 1
+unset -nocomplain ::env(SIGNOFF_MODE)
+set ::env(VEQ_MODE) func
+set ::env(VEQ_FREE_SCAN_ENABLE) 0
 read_sdc $::env(STAGE_SDC)
-if {[info exists ::env(STAGE_SPEF)]} {
-  read_spef $::env(STAGE_SPEF)
-} else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+read_spef $::env(STAGE_SPEF)
+
+# Compare the worst slack with sign-off's
+set worst [worst_slack -max]
+puts [format "Worst setup slack %.6f ns, sign-off report %.4f ns" $worst $reported_worst]
+if {abs($worst - $reported_worst) > 0.005} {
+  fail [format "worst setup slack %.4f ns differs from the sign-off report's %.4f ns by more than 5 ps" \
+    $worst $reported_worst]
 }
 
-# Collect the worst slack of every clk register endpoint by stage
-set worst [dict create]
-set unmatched 0
+# Find the registers that capture the SRAM read data, behind buffers
+proc captures_sram {inst} {
+  set iterm [$inst findITerm D]
+  if {$iterm eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} {
+      return [string match A_DOUT* [[$driver getMTerm] getName]]
+    }
+    if {![string match sg13g2_buf* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Name an RTL register: strip the synthesis suffix and the bit index
+proc register_name {inst_name} {
+  set name [string map {\\ {}} $inst_name]
+  regsub {\$.*$} $name {} name
+  regsub {(\[[0-9]+\])+$} $name {} name
+  return $name
+}
+
+# Count the taps
+set taps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_datapath\.g_tap\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> tap]} {
+    set taps [expr {max($taps, $tap + 1)}]
+  }
+}
+set linear_taps [expr {$taps - 3}]
+if {$linear_taps < 1} {
+  fail "found $taps taps in u_datapath"
+}
+
+# Map a datapath register to its stage, loop and role
+# The role is logic, or copy for a register that only carries a value beside the logic of a forward stage. The
+# regressor delay line and the step clones run beside S5 to S9 of the forward path and are counted there, so the
+# update loop has stages of its own only where it has logic: the error signs and terms (S10) and the kernel (S11).
+# Synthesis names a register after the net it drives, so a clock gate enable is the valid bit of the stage ahead of
+# the gate, and a tap operand input is the third-order term (S3) or its delayed copy (S4).
+proc classify {name} {
+  global output_stage update_stage linear_taps
+  set leaf [lindex [split $name .] end]
+
+  # Output registers
+  if {[string match out_* $name]} {
+    return [list $output_stage forward logic]
+  }
+
+  # Kernel staging and parameter sets, loaded at a profile switch and not per symbol
+  if {[regexp {^u_datapath\.(g_tap\[[0-9]+\]\.u_tap\.stage_(q|load|capture|open)|u_params\.)} $name]} {
+    return [list 0 staging logic]
+  }
+
+  # Update loop
+  if {[regexp {^(accumulator|coefficient)_[iq]$} $leaf]} {
+    return [list $update_stage update logic]
+  }
+  if {$leaf eq "kernel_open"} {
+    return [list [expr {$update_stage - 1}] update logic]
+  }
+  if {[regexp {^(term|error_for_[iq])_s([0-9]+)$} $leaf -> kind stage]} {
+    return [list $stage update logic]
+  }
+
+  # Regressor delay line and step clones, beside the forward stage of the same number
+  if {[regexp {^(regressor_[iq]|step)_s([0-9]+)$} $leaf -> kind stage]} {
+    return [list $stage forward copy]
+  }
+
+  # Valid bits named after the clock gates they enable
+  if {[regexp {\.u_gate_(?:[a-z]+_)?s([0-9]+)\.enable$} $name -> gated]} {
+    return [list [expr {$gated - 1}] forward copy]
+  }
+  foreach {gate stage} {operand 3 product 4 term 9} {
+    if {[string match *.u_gate_$gate.enable $name]} {
+      return [list $stage forward copy]
+    }
+  }
+
+  # Delay line and tap operands
+  if {[regexp {^(delayed|v3_previous)_[iq]$} $leaf]} {
+    return [list 4 forward copy]
+  }
+  if {[regexp {^u_datapath\.g_tap\[([0-9]+)\]\.u_tap\.operand_[iq]_next$} $name -> tap]} {
+    if {$tap == $linear_taps} {
+      return [list 3 forward logic]
+    }
+    if {$tap == $linear_taps + 1} {
+      return [list 4 forward copy]
+    }
+    return {}
+  }
+
+  # Alignment copies of y beside the slicer, and symbol tags
+  if {[regexp {^u_datapath\.u_output\.y_[iq]_s([0-9]+)$} $name -> stage] && $stage > 7} {
+    return [list $stage forward copy]
+  }
+  if {[regexp {^(valid|frame_start|bypass|set|set_pipe|set_gain|set_slice|adapt|swap|swap_local)_s([0-9]+)$} \
+      $leaf -> kind stage]} {
+    return [list $stage forward copy]
+  }
+
+  # Forward path, by stage suffix
+  if {[regexp {_s([0-9]+)$} $leaf -> stage]} {
+    return [list $stage forward logic]
+  }
+  return {}
+}
+
+# Collect the worst slack at the data input of every register
+puts "Timing the registers"
+set cells [dict create]
+set sram [list INF "" 0]
+set unmatched [dict create]
+set decision_registers 0
+set unconstrained 0
 foreach pin [get_pins -hierarchical */D] {
-  set inst_name [get_full_name [get_cells -of_objects $pin]]
-  if {![string match "u_datapath.*" $inst_name] && ![string match "out_*" $inst_name]} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
     continue
   }
-  set stage ""
-  set loop forward
-  if {[regexp {_s(\d+)(\[|\$|\.|_|$)} $inst_name -> stage]} {
-    set loop [expr {[regexp {regressor|error_for|term_|step_} $inst_name] ? "update" : "forward"}]
+  set inst_name [string map {\\ {}} [$inst getName]]
+  set name [register_name $inst_name]
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    set slack INF
+  }
+
+  if {[captures_sram $inst]} {
+    lassign $sram sram_slack sram_name count
+    if {$slack ne "INF" && ($sram_slack eq "INF" || $slack < $sram_slack)} {
+      set sram [list $slack $inst_name [incr count]]
+    } else {
+      set sram [list $sram_slack $sram_name [incr count]]
+    }
+    continue
+  }
+  if {![string match u_datapath.* $name] && ![string match out_* $name]} {
+    continue
+  }
+  if {[regexp {\.decision_[iq]_s10$} $name]} {
+    incr decision_registers
+  }
+
+  set entry [classify $name]
+  if {![llength $entry]} {
+    dict incr unmatched $name
+    continue
+  }
+  lassign $entry stage loop role
+  if {$loop eq "forward" && ($stage < 1 || $stage > $output_stage)} {
+    dict incr unmatched $name
+    continue
+  }
+  if {$loop eq "update" && $stage ni [list [expr {$update_stage - 1}] $update_stage]} {
+    dict incr unmatched $name
+    continue
+  }
+  if {$loop eq "staging"} {
+    set key staging
   } else {
-    foreach {pattern named_stage named_loop} $named_stages {
-      if {[regexp $pattern $inst_name]} {
-        set stage $named_stage
-        set loop $named_loop
-        break
+    set key [list $stage $loop]
+  }
+  if {![dict exists $cells $key]} {
+    dict set cells $key [dict create slack INF register "" count 0 logic 0 copy 0]
+  }
+  set cell [dict get $cells $key]
+  dict incr cell count
+  dict incr cell $role
+  if {$slack eq "INF"} {
+    incr unconstrained
+  } elseif {[dict get $cell slack] eq "INF" || $slack < [dict get $cell slack]} {
+    dict set cell slack $slack
+    dict set cell register $inst_name
+  }
+  dict set cells $key $cell
+}
+
+# Write the table
+set report [open $::env(STAGE_REPORT) w]
+proc emit {line} {
+  global report
+  puts $line
+  puts $report $line
+}
+proc shown {slack} {
+  if {[string is double -strict $slack]} {
+    return [format %.3f $slack]
+  }
+  return $slack
+}
+emit "Worst setup slack per stage at the data input of each register, functional mode, slow corner"
+emit "database:    $::env(STAGE_ODB)"
+emit "parasitics:  $::env(STAGE_SPEF)"
+emit "constraints: $::env(STAGE_SDC)"
+emit [format "worst setup slack %.6f ns, sign-off setup report %.4f ns" $worst $reported_worst]
+emit "output registers at S$output_stage, accumulators and coefficients at S$update_stage"
+emit ""
+emit [format "%-5s %9s %5s %6s  %-56s %9s %5s  %s" stage forward regs copies "worst forward register" \
+  update regs "worst update register"]
+set judged [dict create]
+for {set stage 1} {$stage <= 11} {incr stage} {
+  set line [format "%-5s" S$stage]
+  set key [list $stage forward]
+  if {[dict exists $cells $key]} {
+    set cell [dict get $cells $key]
+    append line [format " %9s %5d %6d  %-56s" [shown [dict get $cell slack]] [dict get $cell count] \
+      [dict get $cell copy] [dict get $cell register]]
+    if {$stage > 1} {
+      dict set judged "S$stage forward" [dict get $cell slack]
+    }
+  } elseif {$stage <= $output_stage} {
+    append line [format " %9s %5d %6d  %-56s" - 0 0 ""]
+  } else {
+    append line [format " %9s %5s %6s  %-56s" "" "" "" ""]
+  }
+  set key [list $stage update]
+  if {[dict exists $cells $key]} {
+    set cell [dict get $cells $key]
+    append line [format " %9s %5d  %s" [shown [dict get $cell slack]] [dict get $cell count] \
+      [dict get $cell register]]
+    dict set judged "S$stage update" [dict get $cell slack]
+  }
+  emit [string trimright $line]
+}
+emit ""
+emit "S1 forward is the input port stage and is left out of the spread. Copies are the delay-line, alignment, tag and"
+emit "step registers that travel beside the logic of a forward stage and are timed with it. The update loop has logic"
+emit "of its own only at S[expr {$update_stage - 1}] (error signs and terms) and S$update_stage (kernel)."
+emit [format "SRAM read capture: %s ns at %s, %d registers (left out of the spread)" \
+  [shown [lindex $sram 0]] [lindex $sram 1] [lindex $sram 2]]
+if {[dict exists $cells staging]} {
+  set cell [dict get $cells staging]
+  emit [format "Kernel staging and parameter sets: %s ns at %s, %d registers (no stage)" \
+    [shown [dict get $cell slack]] [dict get $cell register] [dict get $cell count]]
+}
+
+# Judge the spread over both columns
+set low INF
+set high INF
+dict for {label slack} $judged {
+  if {$slack eq "INF"} {
+    continue
+  }
+  if {$low eq "INF" || $slack < [lindex $low 0]} {
+    set low [list $slack $label]
+  }
+  if {$high eq "INF" || $slack > [lindex $high 0]} {
+    set high [list $slack $label]
+  }
+}
+set failures {}
+if {$low eq "INF"} {
+  lappend failures "no stage has a timed register"
+} else {
+  set spread [expr {[lindex $high 0] - [lindex $low 0]}]
+  emit [format "spread %.3f ns from %s (%.3f) to %s (%.3f), limit %.2f ns" \
+    $spread [lindex $high 1] [lindex $high 0] [lindex $low 1] [lindex $low 0] $spread_limit]
+  if {$spread > $spread_limit} {
+    lappend failures [format "spread %.3f ns over %.2f ns" $spread $spread_limit]
+  }
+}
+if {$unconstrained} {
+  emit "$unconstrained datapath registers have no timed path to their data input"
+}
+
+# Check that the map covers the netlist
+if {[dict size $unmatched]} {
+  emit "Datapath registers outside the stage map:"
+  dict for {name count} $unmatched {
+    emit [format "%6d  %s" $count $name]
+  }
+  lappend failures "[tcl::mathop::+ {*}[dict values $unmatched]] datapath registers outside the stage map"
+}
+if {$decision_registers && $output_stage == 10} {
+  lappend failures "the netlist holds decision_*_s10 registers, so its output registers are S11 (STAGE_OUTPUT=11)"
+}
+if {!$decision_registers && $output_stage == 11} {
+  lappend failures "the netlist holds no decision_*_s10 registers, so its output registers are S10 (STAGE_OUTPUT=10)"
+}
+for {set stage 1} {$stage <= $output_stage} {incr stage} {
+  if {![dict exists $cells [list $stage forward]]} {
+    lappend failures "forward stage S$stage has no register"
+  } elseif {![dict get $cells [list $stage forward] logic]} {
+    lappend failures "forward stage S$stage holds only copies"
+  }
+}
+foreach stage [list [expr {$update_stage - 1}] $update_stage] {
+  if {![dict exists $cells [list $stage update]]} {
+    lappend failures "update stage S$stage has no register"
+  }
+}
+set read_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        incr read_pins
       }
     }
   }
-  if {$stage eq ""} {
-    incr unmatched
-    continue
-  }
-  set path [find_timing_paths -to $pin -path_delay max -group_path_count 1]
-  if {![llength $path]} {
-    continue
-  }
-  set slack [get_property [lindex $path 0] slack]
-  set key [format "S%02d" $stage]
-  if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
-    dict set worst $key [list $slack $loop $inst_name]
-  }
 }
-
-# Write the table and judge the spread, leaving out the input port stage
-set report [open $::env(STAGE_REPORT) w]
-puts $report [format "%-6s %10s  %-8s %s" stage "slack_ns" loop "worst register"]
-set low 1e9
-set high -1e9
-foreach key [lsort [dict keys $worst]] {
-  set stage $key
-  lassign [dict get $worst $key] slack loop inst_name
-  puts $report [format "%-6s %10.3f  %-8s %s" S[scan [string range $stage 1 end] %d] $slack $loop $inst_name]
-  if {$stage ne "S01"} {
-    set low [expr {min($low, $slack)}]
-    set high [expr {max($high, $slack)}]
-  }
+if {![lindex $sram 2] || [lindex $sram 2] != $read_pins} {
+  lappend failures "[lindex $sram 2] registers capture the $read_pins connected SRAM read data pins"
 }
-set spread [expr {$high - $low}]
-puts $report [format "spread %.3f ns (limit %.1f), %d datapath registers outside the stage map" $spread $spread_limit $unmatched]
 close $report
-puts [exec cat $::env(STAGE_REPORT)]
+puts "Wrote $::env(STAGE_REPORT)"
 
-if {[dict size $worst] < 10} {
-  puts "FAIL stage slack: only [dict size $worst] stages found"
+foreach failure $failures {
+  puts "FAIL stage slack: $failure"
+}
+if {[llength $failures]} {
   exit 1
 }
-if {$spread > $spread_limit} {
-  puts [format "FAIL stage slack: spread %.3f ns over %.1f ns" $spread $spread_limit]
-  exit 1
-}
-puts [format "PASS stage slack: spread %.3f ns" $spread]
+puts [format "PASS stage slack: spread %.3f ns within %.2f ns" $spread $spread_limit]
 exit 0
