@@ -1,0 +1,421 @@
+Oloron-VEQ integration
+======================
+
+``veq`` is a hardened, flat block of 1848.00 x 924.00 um with four SRAMs, two clock trees and its own supply straps.
+The modem places two instances, one per polarization. Nothing inside an instance is shared with the other, so each
+one is placed, connected and timed on its own. Symbols enter on the west edge from carrier recovery and leave on the
+east edge to the LDPC demapper. The register port, scan and the SRAM BIST port are on the north edge. What the ports
+do is given in the Oloron-VEQ interface, and the behaviour behind them in the Oloron-VEQ specification.
+
+.. figure:: images/units.png
+   :width: 100%
+
+   Units of the routed block of run r08, drawn by ``scripts/unit_picture.py``. Registers are coloured by the unit
+   that owns them, and each logic cell by the unit of the nearest register that it feeds. The four SRAMs are outlined.
+
+Every figure that comes from a layout is collected in `Measured figures`_, with the run it was measured on.
+
+Outline and orientation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 1848.00 x 924.00 um (1,707,552 um2), origin at the south-west corner
+   * - Rows
+     - ``CoreSite``, 0.48 x 3.78 um, running east-west, from 10.08 um inside the west and east edges
+   * - SRAMs
+     - ``u_bank.u_mem0`` and ``u_mem1`` in the south corners (``FS``), ``u_mem2`` and ``u_mem3`` in the north
+       corners (``N``), each 784.48 x 64.36 um with every pin on the edge that faces the middle of the block
+   * - Pins
+     - on the west, east and north edges, none on the south edge
+
+Place each instance as ``N`` or ``FS`` (mirrored north to south). Both keep the input edge west and the output edge
+east, and a mirrored block carries its SRAMs with it, so their pins still face the logic and the BIST data pins stay
+over them. ``FS`` moves the register port, scan and BIST pins to the south edge and reverses the south-to-north order
+of the west and east pins, so use it only where the neighbouring blocks' pin orders are reversed as well. ``FN`` and
+``S`` swap the input and output edges, which does not suit the modem's west-to-east data flow. Do not rotate the
+block by 90 degrees. The standard cells allow no rotation (``SYMMETRY X Y`` in the kit's cell LEF), the west and east
+pins would lie on Metal3 across its preferred direction, and the TopMetal1 straps would run parallel to your
+TopMetal2 straps and meet none of them.
+
+Pins
+----
+
+Pins are 0.2 um wide and 0.8 um deep, on the block edge. The west and east orders are the neighbours' own, listed
+south to north in ``pins/west.order`` and ``pins/east.order``, which are handed over with the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+     - Order
+   * - west
+     - Metal3
+     - 29: ``in_*``, ``clk``, ``rst_n``
+     - y 344.40 to 579.60 um, 8.4 um pitch
+     - ``pins/west.order``, south to north, ``clk`` at y 462.00 um
+   * - east
+     - Metal3
+     - 40: ``out_*``
+     - y 298.20 to 625.80 um, 8.4 um pitch
+     - ``pins/east.order``, south to north
+   * - north, centre gap
+     - Metal2
+     - 108: register port, ``cfg_clk``, ``cfg_rst_n``, scan, BIST control
+     - x 805.92 to 1042.08 um
+     - west to east: ``scan_in``, ``scan_en``, ``test_mode``, ``reg_rdata``, ``reg_ack``, ``reg_req``,
+       ``reg_write``, ``reg_addr``, ``cfg_clk``, ``cfg_rst_n``, ``reg_wdata``, ``bist_en``, ``bist_men``,
+       ``bist_wen``, ``bist_ren``, ``bist_addr``, ``scan_out``, buses lowest bit first
+   * - north, over the SRAMs
+     - Metal2
+     - 192: ``bist_din``, ``bist_bm``, ``bist_dout``
+     - bits 0 to 31 from x 4.80 um over ``u_mem2``, bits 32 to 63 to x 1843.20 um over ``u_mem3``
+     - west to east, ``bist_din[k]``, ``bist_bm[k]``, ``bist_dout[k]`` for each bit ``k`` in turn
+   * - over the block
+     - TopMetal1
+     - ``VDD``, ``VSS``
+     - across the whole block
+     - see `Supplies and the top-level grid`_
+
+Every port that switches has one buffer beside its pin inside the block. The ``bist_dout`` buffers stand in the centre
+gap and drive their wires along the channel over the north SRAMs.
+
+Layers, halo and keep-outs
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - In the block
+     - Over the block, for you
+   * - Metal1
+     - cell pins and supply rails
+     - nothing
+   * - Metal2 to Metal5
+     - signal and clock routing, and Metal5 straps of the SRAM supply grids
+     - nothing
+   * - TopMetal1
+     - supply straps, which are the block's supply pins
+     - nothing
+   * - TopMetal2
+     - none (checked on the final GDS)
+     - your supply straps across the block, and any other wiring that keeps the kit's TopMetal2 rules
+
+The block keeps its own cells and SRAMs at least 10 um inside its edge. Keep a placement halo of at least 10 um
+around it, so that every pin can be reached on its own layer. The 300 north pins leave on Metal2, 108 of them from a
+strip of 236 um over the centre gap, so give that edge your widest routing channel. The GDS holds no metal fill:
+fill and the density rules are judged on the chip.
+
+Supplies and the top-level grid
+-------------------------------
+
+``VDD`` and ``VSS`` are each 24 TopMetal1 straps, 2.2 um wide, running north to south from y 11.12 um to
+y 911.20 um. ``VDD`` straps are centred at x = 61.48 + 75.6 k um and ``VSS`` straps at x = 23.68 + 75.6 k um, for
+k = 0 to 23. The SRAM array supply is joined to ``VDD`` inside the block.
+
+The block assumes that you run TopMetal2 straps east to west across it and drop TopVia2 cuts at every crossing with a
+strap of the same net.
+
+.. list-table:: Assumed TopMetal2 straps over the block
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Width
+     - 10.0 um
+   * - Pitch of each net
+     - 100.0 um
+   * - Centre lines
+     - ``VDD`` at y = 50 + 100 k um, ``VSS`` at y = 100 + 100 k um, k = 0 to 8
+   * - Space between neighbouring straps
+     - 40.0 um
+   * - Feed points
+     - 216 crossings for each net
+
+The kit asks for 5.00 um between TopMetal2 lines when at least one is wider than 5.0 um and they run side by side for
+more than 50.0 um (rule TM2.bR, IHP SG13G2 Open Source Layout Rules, Rev. 0.4, section 5.25 TopMetal2). Your straps
+cross the whole block, so the rule applies to every pair of them, rings and pad connections included. The assumed
+straps keep 40 um. A 2.2 um TopMetal1 strap takes one column of TopVia2 cuts (0.90 um square with 0.50 um of
+enclosure, section 5.24 TopVia2).
+
+Sign-off's static drop check feeds each net at these crossings (``[power] sources`` in the sign-off configuration,
+written by ``scripts/power_sources.py`` from the routed DEF). The drop inside the block and the share of the 3% limit
+that it leaves to you are in `Measured figures`_. The limit is shared, so your own drop from the pads to the
+crossings must stay within that share. Fed over the whole length of every strap, the block's drop is almost the same,
+so nearly all of it lies in the block's rails and stacked vias. If you draw your straps at another pitch, width or
+offset, run the script with your values (``--pitch``, ``--width``, ``--offset VDD=Y``) to get the new feed points,
+put them in the configuration and run the ``ir`` check again.
+
+Clocks
+------
+
+``clk`` (137.5 MHz) and ``cfg_clk`` (50 MHz) are asynchronous to each other. Each drives a tree of its own inside the
+block, and the SRAM clock pins hang on the ``clk`` register tree. Treat each clock pin as a sink whose tree goes on
+inside the block for the mean insertion delay in `Measured figures`_. The port budgets below count from that mean
+arrival at the block's registers, not from the clock pin, so balance your tree to it: a register of yours that is
+clocked at the block's mean arrival sees exactly the budgets below. A clock of yours that arrives earlier gives
+inputs more time and outputs less, and hold the reverse. The registers on the block's port paths are clocked within
+the port register offset of the mean.
+
+Port budgets
+------------
+
+The budgets are the constraints of the functional mode (``constraints/veq.sdc``). An input budget is the time that
+your side may take from the clock edge at the block's registers to the block's pin. An output budget is the time that
+your side may take from the block's pin to your capturing register, its setup included. The minimum of zero means
+that the block needs no hold margin from you, and gives you none. Clock uncertainty (0.22 ns setup and 0.05 ns hold
+on ``clk``, 0.6 ns and 0.05 ns on ``cfg_clk``) and 5% on-chip variation are inside the block's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (min, max)
+     - Output (min, max)
+   * - ``in_valid``, ``in_frame_start``, ``in_i``, ``in_q``, ``in_switch``, ``in_profile``
+     - ``clk``
+     - 0.0, 2.9 ns
+     -
+   * - ``out_*``
+     - ``clk``
+     -
+     - 0.0, 2.9 ns
+   * - ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din``, ``bist_bm``
+     - ``clk``
+     - 0.0, 2.9 ns
+     -
+   * - ``bist_dout``
+     - ``clk``
+     -
+     - 0.0, 2.9 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``
+     - 0.0, 10.0 ns
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     -
+     - 0.0, 10.0 ns
+   * - ``rst_n``, ``cfg_rst_n``
+     - ``clk``, ``cfg_clk``
+     - at most 2.9 ns, and at most one ``clk`` period from the pin to the synchronizers, with no hold check
+     -
+
+Hold ``scan_en`` and ``test_mode`` low in functional operation. In scan shift every port, the scan ports included, has
+10.0 ns in and out (minimum 0.0 ns) against clocks of 40 ns, with chain 0 on ``cfg_clk`` and chains 1 to 7 on ``clk``.
+The block was timed with every input driven by an ``sg13g2_buf_4`` and every output loaded with 20 fF. Drive each
+input at least as strongly and keep each output load within 20 fF, or time the ports again with your own drivers and
+loads.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through two-flop synchronizers, so you may release
+them at any time. Keep both clocks running while a reset is low, because the bank controller and the core half of the
+register handshake take their reset synchronously.
+
+1. Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``cfg_rst_n`` low for at least 4 ``cfg_clk`` cycles (80 ns),
+   the lengths in the Oloron-VEQ specification (Resets). The two may overlap.
+2. Release them in either order. A register request may rise in the first ``cfg_clk`` cycle after ``cfg_rst_n`` is
+   released. It is acknowledged once both resets have left their synchronizers.
+3. The block comes out of reset in bypass: every valid symbol is passed to the outputs in the output format with the
+   normal latency. The SRAM contents are kept through a reset.
+4. Firmware loads the kernel banks through ``BANK_ADDR`` and ``BANK_DATA`` while bypass is set, then writes ``CTRL``
+   with ``bypass`` clear, ``start_profile`` and ``adapt_en``. The block loads ``start_profile``, or the profile of a
+   flag that the link sent in bypass and that still waits for its frame start, at a frame start at least 16 valid
+   symbols later, and equalization starts with that frame.
+
+Either reset may be asserted alone at any time. What each one clears is listed in the Oloron-VEQ specification
+(Resets). In test mode the synchronizers are bypassed, and the tester drives both resets straight to the registers.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of eight chains. No chain inverts, and no chain crosses between clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length
+   * - 0
+     - ``cfg_clk``
+     - 79
+   * - 1, 2, 3, 5, 6
+     - ``clk``
+     - 664 each
+   * - 4, 7
+     - ``clk``
+     - 665 each
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. To shift, set ``test_mode`` and ``scan_en`` high and run
+both clocks at 25 MHz or less. Hold ``rst_n`` and ``cfg_rst_n`` high through the shift and move them only with the
+clocks stopped, because test mode hands them straight to the registers. A full load takes 665 shift cycles, so the
+first 586 bits shifted into chain 0 fall out of it. While ``scan_en`` is high the SRAM enables are forced low, so a
+shift never writes the banks. The order of the flip-flops in each chain is written by the flow
+(``scan_chains.txt`` in the base variant's reports) and traced again from the final netlist by ``make scan-check``.
+
+Only shift is a timed test mode. Capture with ``scan_en`` low and ``test_mode`` high is not timed at block level,
+so time it at the top before you use it.
+
+BIST port
+---------
+
+The BIST port belongs to the chip's memory-test controller, which must run on ``clk``. Every ``bist_*`` input passes
+through two registers before the SRAM pins, and ``bist_dout`` leaves from a register, so the port budgets above are
+the whole timing of the port. A read issued in cycle ``t`` returns on ``bist_dout`` in cycle ``t + 5``, and a write
+in cycle ``t`` is performed at the end of cycle ``t + 2``. Keep ``bist_men``, ``bist_wen`` and ``bist_ren`` low in
+the cycle before and the cycle after any change of ``bist_en``. The Oloron-VEQ interface (BIST port timing) gives the
+rest.
+
+Power
+-----
+
+The block's power is measured on the sustained workload of the block testbench: 20,000 1024-QAM symbols through a
+channel model at one symbol per cycle, with adaptation on, ``clk`` at 137.5 MHz and ``cfg_clk`` at 50 MHz. Activity
+comes from a gate-level run of the final netlist without cell delays, so glitch power is left out. The SRAMs are read
+and written only around profile switches, so their share is small. Two instances take twice the power in the table.
+
+Measured figures
+----------------
+
+Figures are from run r08 (the routed block after the ECO and its sign-off). The drop at the crossings comes from
+sign-off's ``ir`` check run alone on that block with the feed points above. Clock figures take each register's arrival
+midway between its early and late arrival, so the 5% derates cancel. Skew is the spread of those arrivals over every
+register of the clock, and the port register offset is the largest distance from the mean of a register that launches
+to an output or captures from an input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow, 1.08 V, 125 C
+     - Fast, 1.32 V, -40 C
+     - Typical, 1.20 V, 25 C
+     - Source
+   * - ``clk`` insertion delay, mean of 4,650 registers
+     - 1.880 ns
+     - 0.810 ns
+     -
+     - run r08
+   * - ``clk`` insertion delay, least and most
+     - 1.714, 2.137 ns
+     - 0.742, 0.905 ns
+     -
+     - run r08
+   * - ``clk`` skew
+     - 0.423 ns
+     - 0.164 ns
+     -
+     - run r08
+   * - ``clk`` port register offset, 406 registers
+     - 0.165 ns
+     - 0.066 ns
+     -
+     - run r08
+   * - ``clk`` at the four SRAM clock pins
+     - 1.847 to 1.909 ns
+     - 0.799 to 0.847 ns
+     -
+     - run r08
+   * - ``cfg_clk`` insertion delay, mean of 79 registers
+     - 0.450 ns
+     - 0.194 ns
+     -
+     - run r08
+   * - ``cfg_clk`` insertion delay, least and most
+     - 0.445, 0.458 ns
+     - 0.189, 0.201 ns
+     -
+     - run r08
+   * - ``cfg_clk`` skew
+     - 0.013 ns
+     - 0.013 ns
+     -
+     - run r08
+   * - ``cfg_clk`` port register offset, 78 registers
+     - 0.008 ns
+     - 0.007 ns
+     -
+     - run r08
+   * - Power on the workload, one instance
+     -
+     -
+     - 87.47 mW (72.9 mA)
+     - run r08
+   * - Power of the clock network, the flip-flops, the logic and the SRAMs
+     -
+     -
+     - 33.99, 39.57, 13.90, 0.008 mW
+     - run r08
+   * - Leakage, within the power above
+     -
+     -
+     - 0.012 mW
+     - run r08
+   * - Static drop on ``VDD``, fed at the 216 crossings
+     -
+     -
+     - 0.129% (1.55 mV)
+     - run r08
+   * - Static drop on ``VSS``, fed at the 216 crossings
+     -
+     -
+     - 0.150% (1.80 mV)
+     - run r08
+   * - Share of the 3% drop left to the top level, ``VDD`` and ``VSS``
+     -
+     -
+     - 2.871% (34.45 mV), 2.850% (34.20 mV)
+     - run r08
+   * - Static drop fed over every TopMetal1 strap, ``VDD`` and ``VSS``
+     -
+     -
+     - 0.125% (1.50 mV), 0.147% (1.76 mV)
+     - run r08
+
+To measure them again on a new run, run from the repository:
+
+.. code-block:: text
+
+   make integration-figures
+   make power-sources-check
+   make units-picture
+
+``make integration-figures`` runs ``scripts/clock_report.tcl`` on the final database with sign-off's parasitics,
+once at the slow and once at the fast corner, and writes ``clock/CORNER.txt`` under the work folder's reports. It then
+prints the power and the drop of each rail from the sign-off report. ``make power-sources-check`` fails when the feed
+points in the sign-off configuration no longer match the routed DEF. ``make units-picture`` draws the figure above.
+
+Checked at block level
+----------------------
+
+The sign-off of run r08 passed every check that applies to a block: the testbench on RTL and netlists, coverage and
+mutants, equivalence, clock-domain crossings, setup and hold in both modes at the slow, typical and fast corners with
+extracted parasitics and 5% on-chip variation, port budgets and the clock skew at port registers, slew, capacitance
+and fanout, placement, routing, antennas inside the block, the supply grid, static drop, power, DRC and LVS. The
+project's own scripts passed the scan shift through every chain, the four-state reset simulation, register fanout,
+the per-stage slack table, the outline and the absence of TopMetal2, and CI held the placed block to the floorplan
+targets.
+
+Not checked at block level, so left to you:
+
+- Timing across the boundary with your own clock tree, drivers and loads, and flat timing of the modem.
+- Capture in test mode, and any ATPG pattern or fault coverage.
+- Your TopMetal2 grid, its TopVia2 cuts and its drop from the pads to the crossings, and dynamic drop.
+- Current density. Sign-off writes the current of every supply segment but does not judge it.
+- Antennas on nets that cross the block edge. OpenROAD's abstract of a block carries no antenna data, so with such
+  a LEF place an ``sg13g2_antennanp`` beside each block input and beside each of your gates that a block output
+  drives.
+- Metal fill and density, and DRC of the chip around the block.
+- The inside of the SRAMs, which DRC and LVS read as the kit's black boxes.
