@@ -160,7 +160,9 @@ foreach {match load_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ 
 }
 
 # Repair setup, then hold with a small margin
-repair_timing -setup -setup_margin 0.05 -verbose
+# Setup repair must not remove buffers here: the incremental router then finds no segment at the pins of the joined
+# net and stops (GRT-0703, run r10).
+repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap,buffer,clone,split -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # Sort the cells into unchanged ones and new or resized ones
