@@ -131,6 +131,43 @@ foreach entry $::veq_sram_clock_pins {
 }
 detailed_placement
 
+# Clock the update loop's launch registers ahead of the accumulators
+# The tree builder pads the clock of each tap's term gate with delay buffers to match the deeper kernel branch, and
+# the error signs then launched up to 0.39 ns after the accumulators captured them (runs r10 and r11). The stage into
+# the term registers has slack to spare, so each term gate takes its clock from above the padding, and a delay buffer
+# left without a load is removed.
+foreach inst [$block getInsts] {
+  if {![string match *.u_gate_term.u_cell [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set padding {}
+  while {1} {
+    set driver [veq_net_driver $net]
+    if {$driver eq "" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend padding [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {![llength $padding]} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts "Clocked [$inst getName] from [$net getName], above [llength $padding] delay buffers"
+  foreach buffer $padding {
+    set output [[$buffer findITerm X] getNet]
+    if {[llength [$output getITerms]] > 1} {
+      break
+    }
+    puts "Removed [$buffer getName], left without a load"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
 # Read the constraints again with the tree built, so that port budgets count from the mean clock arrival
 set ::clock_tree_built 1
 source $::env(VEQ_SDC)
