@@ -153,8 +153,9 @@ run in the last column passes. The status column gives the state at the commit n
        stage and the spread rule passed.
      - The output registers take the decision logic directly, so forward latency is 10 cycles and the update delay
        stays 11. The per-stage table lists the forward path and the update loop in columns of their own.
-     - Bench (latency checked on every symbol), and the routed per-stage table from sign-off's parasitics.
-     - open
+     - Bench (latency checked on every symbol), and the routed per-stage table from sign-off's parasitics
+       (``runs/r11_stage_slack.txt``: forward S10 +1.194 ns, spread 1.276 ns on run r11).
+     - closed
    * - R18
      - medium
      - A flag to profile 5 at symbol 0 while bypass was set was ignored. Firmware cleared bypass with start profile 3
@@ -163,8 +164,9 @@ run in the last column passes. The status column gives the state at the commit n
      - The block keeps the last flag that the link has not acted on (the waiting flag) in and out of bypass, with its
        count and no bank access. When bypass clears, a waiting flag names the forced reload in place of
        ``start_profile``. ``STATUS`` shows the waiting flag.
-     - Bench case ``waitflag`` against the model, and the model's unit tests of the waiting flag.
-     - open
+     - Bench case ``waitflag`` against the model, and the model's unit tests of the waiting flag (both pass in run
+       r11's sign-off).
+     - closed
    * - R19
      - medium
      - The stage table and the clone list read the flow's own extraction (S2 -0.017 ns, S11 -0.093 ns) where
@@ -172,5 +174,6 @@ run in the last column passes. The status column gives the state at the commit n
        global placement.
      - Both scripts read sign-off's slow-corner parasitics and constraints. The figures before cloning come from a
        placed run of the netlist without the clones.
-     - Committed stage table and clone list from the run of record, naming both runs.
-     - open
+     - Committed stage table and clone list of run r11 (``runs/r11_stage_slack.txt``,
+       ``runs/r11_register_fanout.txt``), both naming their runs.
+     - closed

@@ -10,7 +10,7 @@ do is given in the Oloron-VEQ interface, and the behaviour behind them in the Ol
 .. figure:: images/units.png
    :width: 100%
 
-   Units of the routed block of run r08, drawn by ``scripts/unit_picture.py``. Registers are coloured by the unit
+   Units of the routed block of run r11, drawn by ``scripts/unit_picture.py``. Registers are coloured by the unit
    that owns them, and each logic cell by the unit of the nearest register that it feeds. The four SRAMs are outlined.
 
 Every figure that comes from a layout is collected in `Measured figures`_, with the run it was measured on.
@@ -289,11 +289,11 @@ and written only around profile switches, so their share is small. Two instances
 Measured figures
 ----------------
 
-Figures are from run r08 (the routed block after the ECO and its sign-off). The drop at the crossings comes from
-sign-off's ``ir`` check run alone on that block with the feed points above. Clock figures take each register's arrival
-midway between its early and late arrival, so the 5% derates cancel. Skew is the spread of those arrivals over every
-register of the clock, and the port register offset is the largest distance from the mean of a register that launches
-to an output or captures from an input.
+Figures are from run r11 (the routed block after the ECO and its sign-off, commit dfb9b16), except the last row,
+which is from run r08. The drop comes from sign-off's ``ir`` check with the feed points above. Clock figures take each
+register's arrival midway between its early and late arrival, so the 5% derates cancel. Skew is the spread of those
+arrivals over every register of the clock, and the port register offset is the largest distance from the mean of a
+register that launches to an output or captures from an input.
 
 .. list-table::
    :header-rows: 1
@@ -303,81 +303,81 @@ to an output or captures from an input.
      - Fast, 1.32 V, -40 C
      - Typical, 1.20 V, 25 C
      - Source
-   * - ``clk`` insertion delay, mean of 4,650 registers
-     - 1.880 ns
-     - 0.810 ns
+   * - ``clk`` insertion delay, mean of 4,642 registers
+     - 1.996 ns
+     - 0.861 ns
      -
-     - run r08
+     - run r11
    * - ``clk`` insertion delay, least and most
-     - 1.714, 2.137 ns
-     - 0.742, 0.905 ns
+     - 1.806, 2.162 ns
+     - 0.780, 0.941 ns
      -
-     - run r08
+     - run r11
    * - ``clk`` skew
-     - 0.423 ns
-     - 0.164 ns
+     - 0.356 ns
+     - 0.161 ns
      -
-     - run r08
-   * - ``clk`` port register offset, 406 registers
-     - 0.165 ns
-     - 0.066 ns
+     - run r11
+   * - ``clk`` port register offset, 415 registers
+     - 0.190 ns
+     - 0.080 ns
      -
-     - run r08
+     - run r11
    * - ``clk`` at the four SRAM clock pins
-     - 1.847 to 1.909 ns
-     - 0.799 to 0.847 ns
+     - 1.959 to 2.023 ns
+     - 0.844 to 0.887 ns
      -
-     - run r08
+     - run r11
    * - ``cfg_clk`` insertion delay, mean of 79 registers
-     - 0.450 ns
-     - 0.194 ns
+     - 0.443 ns
+     - 0.193 ns
      -
-     - run r08
+     - run r11
    * - ``cfg_clk`` insertion delay, least and most
-     - 0.445, 0.458 ns
-     - 0.189, 0.201 ns
+     - 0.436, 0.455 ns
+     - 0.188, 0.199 ns
      -
-     - run r08
+     - run r11
    * - ``cfg_clk`` skew
-     - 0.013 ns
-     - 0.013 ns
+     - 0.019 ns
+     - 0.010 ns
      -
-     - run r08
+     - run r11
    * - ``cfg_clk`` port register offset, 78 registers
-     - 0.008 ns
-     - 0.007 ns
+     - 0.012 ns
+     - 0.006 ns
      -
-     - run r08
+     - run r11
    * - Power on the workload, one instance
      -
      -
-     - 87.47 mW (72.9 mA)
-     - run r08
+     - 87.73 mW (73.1 mA)
+     - run r11
    * - Power of the clock network, the flip-flops, the logic and the SRAMs
      -
      -
-     - 33.99, 39.57, 13.90, 0.008 mW
-     - run r08
+     - 34.79, 39.19, 13.75, 0.008 mW
+     - run r11
    * - Leakage, within the power above
      -
      -
      - 0.012 mW
-     - run r08
+     - run r11
    * - Static drop on ``VDD``, fed at the 216 crossings
      -
      -
-     - 0.129% (1.55 mV)
-     - run r08
+     - 0.147% (1.76 mV)
+     - run r11
    * - Static drop on ``VSS``, fed at the 216 crossings
      -
      -
-     - 0.150% (1.80 mV)
-     - run r08
+     - 0.151% (1.81 mV)
+     - run r11
    * - Share of the 3% drop left to the top level, ``VDD`` and ``VSS``
      -
      -
-     - 2.871% (34.45 mV), 2.850% (34.20 mV)
-     - run r08
+     - 2.853% (34.24 mV), 2.849% (34.19 mV)
+     - run r11
    * - Static drop fed over every TopMetal1 strap, ``VDD`` and ``VSS``
      -
      -
@@ -400,13 +400,14 @@ points in the sign-off configuration no longer match the routed DEF. ``make unit
 Checked at block level
 ----------------------
 
-The sign-off of run r08 passed every check that applies to a block: the testbench on RTL and netlists, coverage and
+The sign-off of run r11 ran every check that applies to a block: the testbench on RTL and netlists, coverage and
 mutants, equivalence, clock-domain crossings, setup and hold in both modes at the slow, typical and fast corners with
 extracted parasitics and 5% on-chip variation, port budgets and the clock skew at port registers, slew, capacitance
-and fanout, placement, routing, antennas inside the block, the supply grid, static drop, power, DRC and LVS. The
-project's own scripts passed the scan shift through every chain, the four-state reset simulation, register fanout,
-the per-stage slack table, the outline and the absence of TopMetal2, and CI held the placed block to the floorplan
-targets.
+and fanout, placement, routing, antennas inside the block, the supply grid, static drop, power, DRC and LVS. All passed
+except setup in functional mode at the slow corner, which 10 update-loop endpoints miss by up to 0.082 ns, so that run
+is not signed off. The project's own scripts passed the scan shift through every chain, the four-state reset
+simulation, register fanout, the per-stage slack table, the outline, the absence of TopMetal2 and the feed points, and
+CI held the placed block to the floorplan targets.
 
 Not checked at block level, so left to you:
 

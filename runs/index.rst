@@ -98,3 +98,43 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - 0
      - 38,508
      - r06_r08_clean_checkout.rst
+   * - r09
+     - 8435c92 and the uncommitted output-stage change
+     - global route, stopped
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 38,506
+     - r09_r12_decisions_at_the_outputs.rst
+   * - r10
+     - RTL and flow of 6c67951, empty ``build/``
+     - GDS, ECO, sign-off timing
+     - -1.050 (-0.737 before the ECO)
+     - not read
+     - -0.001 before the ECO
+     - 0
+     - not run
+     - 38,175
+     - r09_r12_decisions_at_the_outputs.rst
+   * - r11
+     - dfb9b16, fresh clone beside the lock, empty ``build/``
+     - GDS, full sign-off, own checks
+     - -0.082
+     - -0.481
+     - +0.034
+     - 0
+     - 0
+     - 38,173
+     - r09_r12_decisions_at_the_outputs.rst
+   * - r12
+     - r10 placement with the term-gate clocking of 6906185
+     - clock tree, global route stopped
+     - -0.024 after the tree (placement parasitics)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 38,175
+     - r09_r12_decisions_at_the_outputs.rst
