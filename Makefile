@@ -136,8 +136,28 @@ ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/veq/eco
 $(KEYS)/6_eco.key: $(KEYS)/6_final.key FORCE
 	$(call write_key,$@,$(KEYS)/6_final.key,$(COMMON) flow/route.mk flow/eco.tcl flow/fastroute.tcl flow/global_route.tcl)
 
+# Each round is a session of its own that reads the previous round's block and extraction, and another round follows
+# only while the fresh extraction misses a target. The margins widen by round.
+ECO_OBJECTS = $(WORK_HOME)/objects/ihp-sg13g2/veq/eco
+ECO_SETUP_MARGINS = 0.05 0.1 0.15
+ECO_SETUP_TARGET = 0.03
+ECO_HOLD_TARGET = 0.02
+
 $(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/6_eco.key $(RESULTS)/6_final.odb
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco VEQ_ROUTED_RESULTS=$(RESULTS)
+	@rm -f $(ECO_RESULTS)/6_eco_*.status
+	@from_dir=$(RESULTS); from=6_final; spef=$(RESULTS)/6_final.spef; round=0; \
+	for margin in $(ECO_SETUP_MARGINS); do \
+	  round=$$((round + 1)); \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round VEQ_ECO_ROUND=$$round \
+	    VEQ_ECO_FROM_DIR=$$from_dir VEQ_ECO_FROM_STEM=$$from VEQ_ECO_SPEF=$$spef VEQ_ECO_SETUP_MARGIN=$$margin \
+	    VEQ_ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) VEQ_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) || exit 1; \
+	  cat $(ECO_RESULTS)/6_eco_$$round.status || exit 1; \
+	  from_dir=$(ECO_RESULTS); from=6_eco_$$round; spef=$(ECO_OBJECTS)/6_eco_$$round.spef; \
+	  if grep -q ' met$$' $(ECO_RESULTS)/6_eco_$$round.status; then break; fi; \
+	done; \
+	cp $(ECO_RESULTS)/$$from.odb $(ECO_RESULTS)/6_1_fill.odb; \
+	cp $(ECO_RESULTS)/$$from.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	cp $(ECO_RESULTS)/$$from.sdc $(ECO_RESULTS)/6_final.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -45,12 +45,14 @@ proc veq_net_pins {net} {
   return [lsort $pins]
 }
 
-# Read the routed and filled block of the base variant
+# Read the routed and filled block: the base variant's in the first round, the previous round's after it
+set round $::env(VEQ_ECO_ROUND)
 set results $::env(RESULTS_DIR)
-set ::env(RESULTS_DIR) $::env(VEQ_ROUTED_RESULTS)
-load_design 6_final.odb 6_final.sdc
+set ::env(RESULTS_DIR) $::env(VEQ_ECO_FROM_DIR)
+load_design $::env(VEQ_ECO_FROM_STEM).odb $::env(VEQ_ECO_FROM_STEM).sdc
 set ::env(RESULTS_DIR) $results
 set block [ord::get_db_block]
+puts "ECO round $round from $::env(VEQ_ECO_FROM_DIR)/$::env(VEQ_ECO_FROM_STEM).odb"
 
 # Read the constraints again with the tree built, so that port budgets count from the mean clock arrival
 set ::clock_tree_built 1
@@ -69,8 +71,8 @@ remove_fillers
 # them with no wire at all (EST-0027). Both follow the removal of the fillers, because an edit between the
 # estimate and the first repair stops the resizer (EST-0104).
 estimate_parasitics -placement
-veq_read_parasitics $::env(VEQ_ROUTED_RESULTS)/6_final.spef
-veq_report_timing "Before the ECO"
+veq_read_parasitics $::env(VEQ_ECO_SPEF)
+veq_report_timing "Before ECO round $round"
 
 # Record every cell and the pins of every signal net, to find what the repair changes
 set cells_before [dict create]
@@ -84,6 +86,13 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [veq_net_pins $net]
   }
 }
+
+# Judge setup as sign-off times the functional mode, with the scan enable held low. The flow leaves the enable free
+# so that the shift paths get hold repair, but the enable's own paths and the chain paths are then timed at the
+# functional clock, while sign-off times them only in scan shift, at a 40 ns period. On the routed block of run r14
+# the worst path read -0.279 ns with the enable free and +0.149 ns with it held low.
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 3
 
 # Remove series chains of single-load buffers on failing setup paths
 # Setup repair can string dozens of buffers in series on one path, and the chain then becomes the critical path
@@ -162,7 +171,19 @@ foreach {match load_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ 
 # Repair setup, then hold with a small margin
 # Setup repair must not remove buffers here: the incremental router then finds no segment at the pins of the joined
 # net and stops (GRT-0703, run r10).
-repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap,buffer,clone,split -verbose
+# Each round reads the extraction of the previous round's routing, and a later round repairs with a wider margin,
+# because the repair times a resized or new cell's nets by estimate: run r11's round read +0.054 ns at the end of
+# repair and -0.082 ns once routed and extracted.
+# From the second round on, only sizing and pin swaps are used: the guides are then those of the previous round's
+# incremental routing, and a buffering move failed to build its tree from them (RSZ-0074, run r13).
+if {$round == 1} {
+  set setup_sequence sizeup,swap,buffer,clone,split
+} else {
+  set setup_sequence sizeup,swap
+}
+repair_timing -setup -setup_margin $::env(VEQ_ECO_SETUP_MARGIN) -sequence $setup_sequence -verbose
+# Free the scan enable again for hold, so that the shift paths keep their margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # Sort the cells into unchanged ones and new or resized ones
@@ -219,8 +240,8 @@ foreach net [$block getNets] {
 puts "ECO reroutes $rerouted nets"
 
 # Route the changed nets
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_${round}_drc.rpt -droute_end_iter 64 -verbose 1]
 log_cmd detailed_route {*}$route_arguments
 
 # Repair antennas on the new wires
@@ -230,7 +251,7 @@ while {[check_antennas] && $antenna_rounds < 3} {
   log_cmd detailed_route {*}$route_arguments
   incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_${round}_antennas.log
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
 }
@@ -240,14 +261,28 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Write the fill stage of this variant, and the constraints for the final report
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+# Write this round's block before extracting, since an extraction in this session reorders the wires
+set stem $::env(RESULTS_DIR)/6_eco_$round
+write_db $stem.odb
+write_sdc -no_timestamp $stem.sdc
 
-# Report timing and electrical limits after the change
+# Report timing and electrical limits after the change, with a fresh extraction of the block
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_eco.spef
-veq_read_parasitics $::env(OBJECTS_DIR)/6_eco.spef
-veq_report_timing "After the ECO"
+write_spef $::env(OBJECTS_DIR)/6_eco_$round.spef
+veq_read_parasitics $::env(OBJECTS_DIR)/6_eco_$round.spef
+veq_report_timing "After ECO round $round"
+
+# Write the round's worst hold slack with the scan enable free, which covers the shift paths too, and its worst setup
+# slack with the scan enable held low, as sign-off times the functional mode, and whether both reach their targets,
+# for the make recipe that decides on another round
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 3
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set met [expr {$setup_slack >= $::env(VEQ_ECO_SETUP_TARGET) && $hold_slack >= $::env(VEQ_ECO_HOLD_TARGET)}]
+set status [open $stem.status w]
+puts $status [format "round %d setup %.3f hold %.3f %s" $round $setup_slack $hold_slack [expr {$met ? "met" : "unmet"}]]
+close $status
+puts [format "ECO round %d: worst setup %.3f ns, worst hold %.3f ns, targets %s" $round $setup_slack $hold_slack \
+  [expr {$met ? "met" : "not met"}]]
