@@ -193,6 +193,12 @@ signoff: eco
 	done; \
 	exit $$status
 
+# Release: the hand-off views, then sign-off with the release bars, which allow nothing open, and every own check
+.PHONY: release
+release: eco
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
+
 # Figures of the integration guide: clock insertion delay and skew at the slow and fast corners with sign-off's
 # parasitics, then power and the drop of each rail from the sign-off report
 CLOCK_REPORTS ?= $(WORK_HOME)/reports/clock

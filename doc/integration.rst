@@ -286,6 +286,51 @@ channel model at one symbol per cycle, with adaptation on, ``clk`` at 137.5 MHz 
 comes from a gate-level run of the final netlist without cell delays, so glitch power is left out. The SRAMs are read
 and written only around profile switches, so their share is small. Two instances take twice the power in the table.
 
+Hand-off views
+--------------
+
+``make views`` builds every view from the final database of a run, after the post-route ECO, into ``views/`` under
+the work folder. The abstract and the slow and fast timing models are also committed in ``views/`` of the repository,
+and sign-off's ``rebuilt`` check holds each of them equal to the one just built (Liberty figures within 1%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written by
+   * - Layout
+     - ``veq.gds``
+     - the flow's merge step, copied
+   * - Abstract, supply pins on TopMetal1, Metal1 to Metal5 blocked wherever the block uses them
+     - ``veq.lef`` (committed)
+     - ``flow/views/abstract.tcl``
+   * - Timing models at the slow, typical and fast corners
+     - ``veq_slow_1p08V_125C.lib`` and ``veq_fast_1p32V_m40C.lib`` (committed), ``veq_typ_1p20V_25C.lib``
+     - ``flow/views/timing_model.tcl``
+   * - Netlist, without and with supply pins
+     - ``veq.v``, ``veq.pg.v``
+     - ``flow/views/abstract.tcl``
+   * - Parasitics at each corner
+     - ``veq_slow_1p08V_125C.spef``, ``veq_typ_1p20V_25C.spef``, ``veq_fast_1p32V_m40C.spef``
+     - sign-off's extraction, copied
+   * - Constraints of each mode as signed off
+     - ``veq_func.sdc``, ``veq_shift.sdc``
+     - sign-off's reading at the slow corner, copied
+   * - Pin orders
+     - ``pins/west.order``, ``pins/east.order``
+     - copied from the repository
+
+Each timing model is written in an OpenROAD session of its own with only its corner's cells, SRAM view and
+parasitics loaded, since with several corners loaded the fast model takes the slow clock-to-output delays. The
+models are written from the functional constraints without ``set_driving_cell``, because the writer would count the
+block's assumed input driver into every arc; time your own drivers against the models. The scan enable is left free
+so that the scan ports carry arcs, and ``test_mode`` has none.
+
+``scripts/check_views.py`` then holds the views to each other: the same ports in the abstract, every model and the
+netlist, the supply pins on TopMetal1 and the blocked layers in the abstract, an arc on every port against its clock
+at every corner, and every fast arc faster than its slow twin. It fails on a view that breaks any of these.
+
 Measured figures
 ----------------
 

@@ -63,6 +63,19 @@ to = ["u_cfg_reset.stage1_q", "u_cfg_reset.stage2_q", "u_handshake_reset.stage1_
 modes = ["func"]
 reason = "config reset, released after two cfg_clk edges, and carried into the core half of the handshake by a synchronizer synchronous in assertion and release"
 
+# Hand-off views, committed under views/ and built by make views from the final database
+[[rebuilt]]
+committed = "views/veq.lef"
+built = "$work/views/veq.lef"
+
+[[rebuilt]]
+committed = "views/veq_slow_1p08V_125C.lib"
+built = "$work/views/veq_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/veq_fast_1p32V_m40C.lib"
+built = "$work/views/veq_fast_1p32V_m40C.lib"
+
 # Feed points from scripts/power_sources.py: TopMetal2 straps 10 um wide, each net every 100 um, VDD from y 50 um, VSS from y 100 um
 [power]
 sources.VDD = [
