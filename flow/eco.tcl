@@ -168,6 +168,39 @@ foreach {match load_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ 
   }
 }
 
+# Buffer the nets whose driver is still over its capacitance limit
+# repair_design times a net by its own estimate, and left a hold delay cell driving two buffers 890 um apart at
+# 312 fF against its limit of 300 fF once extracted (run r14). A driver with a stronger size of its family takes that
+# size, as for slew; any other, such as a delay cell, gets a strong buffer beside it that takes over its loads.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set cap_report [sta::redirect_string_end]
+foreach {match driver_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $cap_report] {
+  set driver [get_pins -quiet $driver_name]
+  if {![llength $driver]} {
+    puts "Left the capacitance of port $driver_name to repair_design"
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[dict exists $upsized $name]} {
+    continue
+  }
+  if {[[get_lib_cells -of_objects $cell] is_buffer] && [regexp {^(.*_)([0-9]+)$} $master - family size] && $size < 8
+      && [llength [get_lib_cells -quiet */${family}8]]} {
+    replace_cell $cell [lindex [get_lib_cells */${family}8] 0]
+    dict set upsized $name ${family}8
+    puts "Upsized $name from $master to ${family}8 for its capacitance"
+    continue
+  }
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] -net [get_nets -of_objects $driver] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_cap_buffer -net_name eco_cap_net
+  dict set upsized $name buffered
+  puts "Buffered the output of $name ($master) for its capacitance"
+}
+
 # Repair setup, then hold with a small margin
 # Setup repair must not remove buffers here: the incremental router then finds no segment at the pins of the joined
 # net and stops (GRT-0703, run r10).
@@ -273,16 +306,21 @@ write_spef $::env(OBJECTS_DIR)/6_eco_$round.spef
 veq_read_parasitics $::env(OBJECTS_DIR)/6_eco_$round.spef
 veq_report_timing "After ECO round $round"
 
-# Write the round's worst hold slack with the scan enable free, which covers the shift paths too, and its worst setup
-# slack with the scan enable held low, as sign-off times the functional mode, and whether both reach their targets,
-# for the make recipe that decides on another round
+# Write the round's worst hold slack with the scan enable free, which covers the shift paths too, its worst setup
+# slack with the scan enable held low, as sign-off times the functional mode, its count of slew and capacitance
+# violations, and whether all three reach their targets, for the make recipe that decides on another round
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 3
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set met [expr {$setup_slack >= $::env(VEQ_ECO_SETUP_TARGET) && $hold_slack >= $::env(VEQ_ECO_HOLD_TARGET)}]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
+set met [expr {$setup_slack >= $::env(VEQ_ECO_SETUP_TARGET) && $hold_slack >= $::env(VEQ_ECO_HOLD_TARGET)
+  && $electrical == 0}]
 set status [open $stem.status w]
-puts $status [format "round %d setup %.3f hold %.3f %s" $round $setup_slack $hold_slack [expr {$met ? "met" : "unmet"}]]
+puts $status [format "round %d setup %.3f hold %.3f slew and capacitance violations %d %s" $round $setup_slack \
+  $hold_slack $electrical [expr {$met ? "met" : "unmet"}]]
 close $status
-puts [format "ECO round %d: worst setup %.3f ns, worst hold %.3f ns, targets %s" $round $setup_slack $hold_slack \
-  [expr {$met ? "met" : "not met"}]]
+puts [format "ECO round %d: worst setup %.3f ns, worst hold %.3f ns, %d slew and capacitance violations, targets %s" \
+  $round $setup_slack $hold_slack $electrical [expr {$met ? "met" : "not met"}]]
