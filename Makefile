@@ -193,11 +193,13 @@ signoff: eco
 	done; \
 	exit $$status
 
-# Release: the hand-off views, then sign-off with the release bars, which allow nothing open, and every own check
+# Release: the hand-off views, then sign-off with the release bars, which allow nothing open, and every own check.
+# The release compares its figures with runs/signoff.csv, so the record is written first, by make signoff
+# SIGNOFF_ARGS=--record in a run of its own, and committed; sign-off refuses --record together with --release.
 .PHONY: release
 release: eco
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release"
 
 # Figures of the integration guide: clock insertion delay and skew at the slow and fast corners with sign-off's
 # parasitics, then power and the drop of each rail from the sign-off report

@@ -3,16 +3,16 @@ veq,bench_latency_cycles,10
 veq,bench_sustained_from_ns,4326.8
 veq,bench_sustained_to_ns,149832
 veq,bench_symbols_per_cycle,1
-veq,cell_area_um2,815745
+veq,cell_area_um2,813562
 veq,core_area_um2,1.6444e+06
 veq,die_area_um2,1.70755e+06
 veq,excepted_endpoints,2900
 veq,exceptions,12
-veq,hold_slack_ns,0.033889
+veq,hold_slack_ns,0.033089
 veq,max_delays_ns,47.2727
 veq,period_ns,7.2727
-veq,power_mw,87.7316
-veq,setup_slack_ns,-0.082076
+veq,power_mw,87.6515
+veq,setup_slack_ns,0.149655
 veq,synth_cells,47419
 veq,timed_endpoints,22382
-veq,wire_length_um,2.71728e+06
+veq,wire_length_um,2.71134e+06
