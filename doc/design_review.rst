@@ -154,7 +154,8 @@ run in the last column passes. The status column gives the state at the commit n
      - The output registers take the decision logic directly, so forward latency is 10 cycles and the update delay
        stays 11. The per-stage table lists the forward path and the update loop in columns of their own.
      - Bench (latency checked on every symbol), and the routed per-stage table from sign-off's parasitics
-       (``runs/r11_stage_slack.txt``: forward S10 +1.194 ns, spread 1.276 ns on run r11).
+       (``runs/r11_stage_slack.txt``: forward S10 +1.194 ns, spread 1.276 ns on run r11;
+       ``runs/r16_stage_slack.txt``: forward S10 +1.212 ns, spread 1.063 ns on run r16, the sign-off of record).
      - closed
    * - R18
      - medium
@@ -175,5 +176,6 @@ run in the last column passes. The status column gives the state at the commit n
      - Both scripts read sign-off's slow-corner parasitics and constraints. The figures before cloning come from a
        placed run of the netlist without the clones.
      - Committed stage table and clone list of run r11 (``runs/r11_stage_slack.txt``,
-       ``runs/r11_register_fanout.txt``), both naming their runs.
+       ``runs/r11_register_fanout.txt``) and of run r16, the sign-off of record (``runs/r16_stage_slack.txt``,
+       ``runs/r16_register_fanout.txt``), each naming its run.
      - closed

@@ -10,7 +10,7 @@ do is given in the Oloron-VEQ interface, and the behaviour behind them in the Ol
 .. figure:: images/units.png
    :width: 100%
 
-   Units of the routed block of run r11, drawn by ``scripts/unit_picture.py``. Registers are coloured by the unit
+   Units of the routed block of run r16, drawn by ``scripts/unit_picture.py``. Registers are coloured by the unit
    that owns them, and each logic cell by the unit of the nearest register that it feeds. The four SRAMs are outlined.
 
 Every figure that comes from a layout is collected in `Measured figures`_, with the run it was measured on.
@@ -334,8 +334,8 @@ at every corner, and every fast arc faster than its slow twin. It fails on a vie
 Measured figures
 ----------------
 
-Figures are from run r11 (the routed block after the ECO and its sign-off, commit dfb9b16), except the last row,
-which is from run r08. The drop comes from sign-off's ``ir`` check with the feed points above. Clock figures take each
+Figures are from run r16 (the routed block after the ECO and its sign-off of record, commit d540dbe), except the
+last row, which is from run r08. The drop comes from sign-off's ``ir`` check with the feed points above. Clock figures take each
 register's arrival midway between its early and late arrival, so the 5% derates cancel. Skew is the spread of those
 arrivals over every register of the clock, and the port register offset is the largest distance from the mean of a
 register that launches to an output or captures from an input.
@@ -349,80 +349,80 @@ register that launches to an output or captures from an input.
      - Typical, 1.20 V, 25 C
      - Source
    * - ``clk`` insertion delay, mean of 4,642 registers
-     - 1.996 ns
-     - 0.861 ns
+     - 1.985 ns
+     - 0.856 ns
      -
-     - run r11
+     - run r16
    * - ``clk`` insertion delay, least and most
-     - 1.806, 2.162 ns
-     - 0.780, 0.941 ns
+     - 1.789, 2.139 ns
+     - 0.757, 0.922 ns
      -
-     - run r11
+     - run r16
    * - ``clk`` skew
-     - 0.356 ns
-     - 0.161 ns
+     - 0.350 ns
+     - 0.166 ns
      -
-     - run r11
+     - run r16
    * - ``clk`` port register offset, 415 registers
-     - 0.190 ns
-     - 0.080 ns
+     - 0.182 ns
+     - 0.077 ns
      -
-     - run r11
+     - run r16
    * - ``clk`` at the four SRAM clock pins
-     - 1.959 to 2.023 ns
-     - 0.844 to 0.887 ns
+     - 1.966 to 2.021 ns
+     - 0.847 to 0.896 ns
      -
-     - run r11
+     - run r16
    * - ``cfg_clk`` insertion delay, mean of 79 registers
-     - 0.443 ns
-     - 0.193 ns
+     - 0.448 ns
+     - 0.196 ns
      -
-     - run r11
+     - run r16
    * - ``cfg_clk`` insertion delay, least and most
-     - 0.436, 0.455 ns
-     - 0.188, 0.199 ns
+     - 0.442, 0.459 ns
+     - 0.192, 0.201 ns
      -
-     - run r11
+     - run r16
    * - ``cfg_clk`` skew
-     - 0.019 ns
-     - 0.010 ns
+     - 0.017 ns
+     - 0.009 ns
      -
-     - run r11
+     - run r16
    * - ``cfg_clk`` port register offset, 78 registers
-     - 0.012 ns
-     - 0.006 ns
+     - 0.011 ns
+     - 0.005 ns
      -
-     - run r11
+     - run r16
    * - Power on the workload, one instance
      -
      -
-     - 87.73 mW (73.1 mA)
-     - run r11
+     - 87.65 mW (73.0 mA)
+     - run r16
    * - Power of the clock network, the flip-flops, the logic and the SRAMs
      -
      -
-     - 34.79, 39.19, 13.75, 0.008 mW
-     - run r11
+     - 34.78, 39.19, 13.67, 0.008 mW
+     - run r16
    * - Leakage, within the power above
      -
      -
      - 0.012 mW
-     - run r11
+     - run r16
    * - Static drop on ``VDD``, fed at the 216 crossings
      -
      -
-     - 0.147% (1.76 mV)
-     - run r11
+     - 0.146% (1.76 mV)
+     - run r16
    * - Static drop on ``VSS``, fed at the 216 crossings
      -
      -
-     - 0.151% (1.81 mV)
-     - run r11
+     - 0.157% (1.88 mV)
+     - run r16
    * - Share of the 3% drop left to the top level, ``VDD`` and ``VSS``
      -
      -
-     - 2.853% (34.24 mV), 2.849% (34.19 mV)
-     - run r11
+     - 2.854% (34.24 mV), 2.843% (34.12 mV)
+     - run r16
    * - Static drop fed over every TopMetal1 strap, ``VDD`` and ``VSS``
      -
      -
@@ -445,14 +445,14 @@ points in the sign-off configuration no longer match the routed DEF. ``make unit
 Checked at block level
 ----------------------
 
-The sign-off of run r11 ran every check that applies to a block: the testbench on RTL and netlists, coverage and
-mutants, equivalence, clock-domain crossings, setup and hold in both modes at the slow, typical and fast corners with
-extracted parasitics and 5% on-chip variation, port budgets and the clock skew at port registers, slew, capacitance
-and fanout, placement, routing, antennas inside the block, the supply grid, static drop, power, DRC and LVS. All passed
-except setup in functional mode at the slow corner, which 10 update-loop endpoints miss by up to 0.082 ns, so that run
-is not signed off. The project's own scripts passed the scan shift through every chain, the four-state reset
-simulation, register fanout, the per-stage slack table, the outline, the absence of TopMetal2 and the feed points, and
-CI held the placed block to the floorplan targets.
+The sign-off of run r16, the sign-off of record, ran every check that applies to a block: the
+testbench on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes
+at the slow, typical and fast corners with extracted parasitics and 5% on-chip variation, port budgets and the clock
+skew at port registers, slew, capacitance and fanout, placement, routing, antennas inside the block, the supply grid,
+static drop, power, DRC, LVS, and the committed views against a fresh build. Every check passed. The project's own scripts
+passed the scan shift through every chain, the four-state reset simulation, register fanout, the per-stage slack
+table, the outline, the absence of TopMetal2 and the feed points, and ``make views`` held the views to each other.
+CI holds the placed block to the floorplan targets.
 
 Not checked at block level, so left to you:
 

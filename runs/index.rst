@@ -138,3 +138,53 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - not run
      - 38,175
      - r09_r12_decisions_at_the_outputs.rst
+   * - r13
+     - r11's routed block, ECO in rounds (working tree before 29951d4)
+     - ECO rounds 1 to 3, no sign-off
+     - -0.003 after round 3 (ECO's extraction, scan enable free)
+     - not read
+     - +0.033 (ECO's extraction)
+     - 0
+     - not run
+     - 38,173
+     - r13_r16_closure_and_release.rst
+   * - r14
+     - r11's placement, term-gate clocking of 6906185, ECO of 29951d4 (tree equal to 4ac8f4e)
+     - GDS, full sign-off, own checks
+     - +0.150
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 38,173
+     - r13_r16_closure_and_release.rst
+   * - r15
+     - r14's routed block, ECO of ffb10b6
+     - ECO, sign-off of parasitics, electrical, slack, corners
+     - +0.150
+     - 0
+     - +0.033
+     - 0
+     - not run
+     - 38,173
+     - r13_r16_closure_and_release.rst
+   * - r16
+     - d540dbe, fresh clone beside the lock, empty ``build/`` (sign-off of record)
+     - GDS, views, full sign-off with ``--record``, own checks
+     - +0.150
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 38,173
+     - r13_r16_closure_and_release.rst
+   * - r17
+     - c382462, fresh clone beside the lock, ``build/`` copied from r16 (release run)
+     - views, full sign-off with ``--release``, own checks
+     - +0.150
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 38,173
+     - r13_r16_closure_and_release.rst
