@@ -182,9 +182,26 @@ stage-check:
 # Sign-off of the block after the ECO, then every check of the project's own, failing at the end if any failed
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-OWN_CHECKS = stage-check reset-check scan-check fanout-check outline-check power-sources-check
+OWN_CHECKS = stage-check reset-check scan-check fanout-check outline-check power-sources-check power-breakdown
 
+# Power of the signed-off block by class and by unit on the workload, at the typical corner of sign-off's power run
+POWER_OUT ?= $(SIGNOFF_OUT)
+POWER_REPORT ?= $(WORK_HOME)/reports/power_breakdown.txt
+POWER_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(POWER_OUT)/liberty$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(dir $(POWER_REPORT))
+	POWER_LIBERTY="$(POWER_LIBERTY)" POWER_ODB=$(POWER_OUT)/layout/final.odb \
+	  POWER_SPEF=$(POWER_OUT)/parasitics/typ_1p20V_25C.spef POWER_SDC=constraints/veq.sdc \
+	  POWER_ACTIVITY=$(POWER_OUT)/activity/activity.tcl POWER_SIGNOFF_REPORT=$(POWER_OUT)/report.json \
+	  POWER_REPORT=$(POWER_REPORT) \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/power_breakdown.tcl
+
+# Build the hand-off views first, because sign-off's rebuilt check compares them with the committed ones
 signoff: eco
+	$(MAKE) --no-print-directory views
 	@status=0; \
 	signoff run signoff/veq.toml -D work=$(WORK_HOME) -D routed=eco --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -193,12 +210,11 @@ signoff: eco
 	done; \
 	exit $$status
 
-# Release: the hand-off views, then sign-off with the release bars, which allow nothing open, and every own check.
+# Release: sign-off with the release bars, which allow nothing open, and every own check.
 # The release compares its figures with runs/signoff.csv, so the record is written first, by make signoff
-# SIGNOFF_ARGS=--record in a run of its own, and committed; sign-off refuses --record together with --release.
+# SIGNOFF_ARGS=--record in a run of its own, and committed. Sign-off refuses --record together with --release.
 .PHONY: release
 release: eco
-	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release"
 
 # Figures of the integration guide: clock insertion delay and skew at the slow and fast corners with sign-off's
