@@ -63,6 +63,11 @@ to = ["u_cfg_reset.stage1_q", "u_cfg_reset.stage2_q", "u_handshake_reset.stage1_
 modes = ["func"]
 reason = "config reset, released after two cfg_clk edges, and carried into the core half of the handshake by a synchronizer synchronous in assertion and release"
 
+# Power on the sustained workload, 20% below release 1.0's 87.65 mW
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
 # Hand-off views, committed under views/ and built by make views from the final database
 [[rebuilt]]
 committed = "views/veq.lef"
