@@ -174,6 +174,45 @@ source $::env(VEQ_SDC)
 estimate_parasitics -placement
 report_clock_skew
 
+# Size the register leaves
+# Every register and SRAM clock pin sits below exactly one leaf buffer, gated or not, so giving each leaf the
+# smallest size that drives its load within 0.2 ns at the slow corner moves every branch by about the same delay.
+# The load limits are read off the slow Liberty's transition tables at 0.15 ns input slew, and each load is the
+# net's wire plus its clock pins. The wires are read first, because a new cell drops its net's estimate.
+set leaf_load_limits {sg13g2_buf_2 59e-15 sg13g2_buf_4 116e-15 sg13g2_buf_8 236e-15 sg13g2_buf_16 470e-15}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && ([string match *dfrbp* [$master getName]] || [$master isBlock])} {
+      set sta_net [sta::find_net [$net getName]]
+      set load [expr {[$sta_net wire_capacitance [sta::cmd_scene] max] + [$sta_net pin_capacitance [sta::cmd_scene] max]}]
+      lappend leaves [list [$inst getName] $load]
+      break
+    }
+  }
+}
+foreach leaf $leaves {
+  lassign $leaf name load
+  foreach {size limit} $leaf_load_limits {
+    if {$load <= $limit} {
+      break
+    }
+  }
+  replace_cell [get_cells $name] $size
+  dict incr leaf_sizes $size
+}
+puts "Sized [llength $leaves] register leaves: $leaf_sizes"
+estimate_parasitics -placement
+report_clock_skew
+
 # Repair setup and hold, then legalize the new cells
 repair_timing_helper
 
