@@ -1,11 +1,13 @@
 # Clock tree settings
 # Clusters of 8 sinks follow the library's fanout limit. The root buffer is also the tree builder's buffer at each
 # branch point, where release 1.0 used sg13g2_buf_16 throughout, and its 1,461 buffers drew 34.8 mW on the
-# workload. sg13g2_buf_4 drives a branch of eight sg13g2_buf_4 inputs within 0.15 ns at the slow corner. No repeater
-# distance is set, because a repeater every 100 um stacked 13 buffers between the clock pin and a register leaf.
+# workload. sg13g2_buf_8 drives eight sg13g2_buf_8 inputs and 700 um of wire within 0.15 ns at the slow corner.
+# sg13g2_buf_4 there (run r19) saved about 2 mW more, but at global routing its ungated registers were up to 0.5 ns
+# later than the gated branches they feed. No repeater distance is set, because a repeater every 100 um stacked 13
+# buffers between the clock pin and a register leaf.
 export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -root_buf sg13g2_buf_4 -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4 \
+  -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
