@@ -590,10 +590,55 @@ Clock structure
 
 One ``clk`` tree drives every core register and the SRAM clock pins, which hang on the register tree rather than on a
 separate macro tree. Each SRAM clock pin has a leaf buffer of its own beside the SRAM, driven from the parent of the
-nearest ungated register leaf, so the SRAM is clocked with the registers that launch into it and capture from it. Leaf
-clusters are limited to 8 sinks by the library's fanout limit. The ``cfg_clk`` tree is built the same way. Clock gates are
-``sg13g2_slgcp_1`` cells behind the ``veq_clock_gate`` wrapper, with the test enable from ``scan_en``. The accumulator
-and coefficient gates open for an update, a swap or a load, and the staging gates for a prefetch, a swap or a save.
+nearest ungated register leaf, so the SRAM is clocked with the registers that launch into it and capture from it. The
+``cfg_clk`` tree is built the same way. Clock gates are ``sg13g2_slgcp_1`` cells behind the ``veq_clock_gate``
+wrapper, with the test enable from ``scan_en``. The accumulator and coefficient gates open for an update, a swap or a
+load, and the staging gates for a prefetch, a swap or a save. On the sustained workload every gate is open, so the
+tree's power is set by its buffers and the registers' clock pins, not by gating.
+
+The tree is sized from the library at the slow corner (1.08 V, 125 C), where the register clock pin presents 2.94 fF
+and every output has a fanout limit of 8. The table gives the load that each buffer drives within a given output
+transition, read off the Liberty transition tables at 0.15 ns input transition.
+
+.. list-table:: Buffer drive at the slow corner
+   :header-rows: 1
+
+   * - Cell
+     - Input capacitance
+     - Load within 0.15 ns
+     - Load within 0.2 ns
+   * - ``sg13g2_buf_2``
+     - 2.5 fF
+     - 43 fF
+     - 59 fF
+   * - ``sg13g2_buf_4``
+     - 3.5 fF
+     - 82 fF
+     - 116 fF
+   * - ``sg13g2_buf_8``
+     - 8.0 fF
+     - 170 fF
+     - 236 fF
+   * - ``sg13g2_buf_16``
+     - 15.9 fF
+     - 338 fF
+     - 470 fF
+
+Leaf clusters hold at most 8 sinks, the fanout limit. A full cluster is 23.5 fF of clock pins plus its wire at
+0.145 fF/um, which stays within the 59 fF of ``sg13g2_buf_2`` up to about 240 um of wire. Each register leaf is
+therefore sized, once the tree is built, to the smallest buffer that drives its own load within 0.2 ns, which is
+``sg13g2_buf_2`` for nearly all of them. Because every register and SRAM clock pin sits below exactly one leaf, gated
+or not, the leaf sizing moves every branch by about the same delay and keeps the balance that the tree builder set.
+
+The root and the branch points use ``sg13g2_buf_8``, which drives eight ``sg13g2_buf_8`` inputs and 700 um of wire
+within 0.15 ns. The ungated register tree spans the whole die while the gated branches are short, so the branch
+buffers must be strong enough that wire delay does not separate the two. With ``sg13g2_buf_4`` at the branch points
+the ungated registers arrived up to 0.5 ns after the gated branches that they feed once the block was globally
+routed, and the basis generator's S2 stage failed setup by 0.69 ns. The tree builder places no repeaters of its own
+at a fixed distance. Clusters are built for the ungated tree only; each gated net gets an H-tree below its gate.
+
+Release 1.0 used ``sg13g2_buf_16`` at every level with a repeater every 100 um. Its 1,461 buffers drove five loads
+each on average and drew 34.8 mW of the block's 87.7 mW on the workload.
 
 Fanout
 ------

@@ -188,3 +188,33 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - 0
      - 38,173
      - r13_r16_closure_and_release.rst
+   * - r18
+     - 957d8a6 and trials of the tree settings, from r16's placement
+     - clock tree and its repair (trials a to i), global route (trials f, h with and without delay buffer derates, i)
+     - +0.083 (h, tree stage); -0.41 (i, global route)
+     - -19.91 (i, global route)
+     - not run
+     - not run
+     - not run
+     - not run
+     - r18_clock_tree_trials.rst
+   * - r19
+     - 957d8a6, fresh clone beside the lock, empty ``build/``
+     - detailed route; stopped before the ECO
+     - -0.22 (flow report, routed)
+     - -0.59
+     - not run
+     - not run
+     - not run
+     - not run
+     - r18_clock_tree_trials.rst
+   * - r20
+     - 957d8a6, second fresh clone for the release run
+     - stopped in synthesis when the branch buffers changed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none
