@@ -134,14 +134,12 @@ finish: $(RESULTS)/6_final.gds
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/veq/eco
 
 $(KEYS)/6_eco.key: $(KEYS)/6_final.key FORCE
-	$(call write_key,$@,$(KEYS)/6_final.key,$(COMMON) flow/route.mk flow/eco.tcl flow/fastroute.tcl flow/global_route.tcl)
+	$(call write_key,$@,$(KEYS)/6_final.key,$(COMMON) flow/route.mk flow/eco.mk flow/eco.tcl flow/fastroute.tcl flow/global_route.tcl)
 
 # Each round is a session of its own that reads the previous round's block and extraction, and another round follows
 # only while the fresh extraction misses a target. The margins widen by round.
 ECO_OBJECTS = $(WORK_HOME)/objects/ihp-sg13g2/veq/eco
-ECO_SETUP_MARGINS = 0.05 0.1 0.15
-ECO_SETUP_TARGET = 0.03
-ECO_HOLD_TARGET = 0.02
+include flow/eco.mk
 
 $(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/6_eco.key $(RESULTS)/6_final.odb
 	@rm -f $(ECO_RESULTS)/6_eco_*.status

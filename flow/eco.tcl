@@ -217,7 +217,7 @@ if {$round == 1} {
 repair_timing -setup -setup_margin $::env(VEQ_ECO_SETUP_MARGIN) -sequence $setup_sequence -verbose
 # Free the scan enable again for hold, so that the shift paths keep their margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 
 # Sort the cells into unchanged ones and new or resized ones
 set unchanged {}
