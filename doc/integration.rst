@@ -10,7 +10,7 @@ do is given in the Oloron-VEQ interface, and the behaviour behind them in the Ol
 .. figure:: images/units.png
    :width: 100%
 
-   Units of the routed block of run r16, drawn by ``scripts/unit_picture.py``. Registers are coloured by the unit
+   Units of the routed block of run r21 (release 1.1), drawn by ``scripts/unit_picture.py``. Registers are coloured by the unit
    that owns them, and each logic cell by the unit of the nearest register that it feeds. The four SRAMs are outlined.
 
 Every figure that comes from a layout is collected in `Measured figures`_, with the run it was measured on.
@@ -334,8 +334,8 @@ at every corner, and every fast arc faster than its slow twin. It fails on a vie
 Measured figures
 ----------------
 
-Figures are from run r16 (the routed block after the ECO and its sign-off of record, commit d540dbe), except the
-last row, which is from run r08. The drop comes from sign-off's ``ir`` check with the feed points above. Clock figures take each
+Figures are from run r21 (the routed block of release 1.1 after the ECO and its sign-off of record, commit dea9a2c),
+except the last row, which is from run r08. The drop comes from sign-off's ``ir`` check with the feed points above. Clock figures take each
 register's arrival midway between its early and late arrival, so the 5% derates cancel. Skew is the spread of those
 arrivals over every register of the clock, and the port register offset is the largest distance from the mean of a
 register that launches to an output or captures from an input.
@@ -349,80 +349,80 @@ register that launches to an output or captures from an input.
      - Typical, 1.20 V, 25 C
      - Source
    * - ``clk`` insertion delay, mean of 4,642 registers
-     - 1.985 ns
-     - 0.856 ns
+     - 1.814 ns
+     - 0.718 ns
      -
-     - run r16
+     - run r21
    * - ``clk`` insertion delay, least and most
-     - 1.789, 2.139 ns
-     - 0.757, 0.922 ns
+     - 1.569, 2.014 ns
+     - 0.613, 0.787 ns
      -
-     - run r16
+     - run r21
    * - ``clk`` skew
-     - 0.350 ns
-     - 0.166 ns
+     - 0.446 ns
+     - 0.174 ns
      -
-     - run r16
+     - run r21
    * - ``clk`` port register offset, 415 registers
-     - 0.182 ns
-     - 0.077 ns
+     - 0.246 ns
+     - 0.105 ns
      -
-     - run r16
+     - run r21
    * - ``clk`` at the four SRAM clock pins
-     - 1.966 to 2.021 ns
-     - 0.847 to 0.896 ns
+     - 1.664 to 1.771 ns
+     - 0.650 to 0.695 ns
      -
-     - run r16
+     - run r21
    * - ``cfg_clk`` insertion delay, mean of 79 registers
-     - 0.448 ns
-     - 0.196 ns
+     - 0.396 ns
+     - 0.159 ns
      -
-     - run r16
+     - run r21
    * - ``cfg_clk`` insertion delay, least and most
-     - 0.442, 0.459 ns
-     - 0.192, 0.201 ns
+     - 0.367, 0.467 ns
+     - 0.149, 0.186 ns
      -
-     - run r16
+     - run r21
    * - ``cfg_clk`` skew
-     - 0.017 ns
-     - 0.009 ns
+     - 0.100 ns
+     - 0.037 ns
      -
-     - run r16
+     - run r21
    * - ``cfg_clk`` port register offset, 78 registers
-     - 0.011 ns
-     - 0.005 ns
+     - 0.072 ns
+     - 0.027 ns
      -
-     - run r16
+     - run r21
    * - Power on the workload, one instance
      -
      -
-     - 87.65 mW (73.0 mA)
-     - run r16
+     - 65.61 mW (54.7 mA)
+     - run r21
    * - Power of the clock network, the flip-flops, the logic and the SRAMs
      -
      -
-     - 34.78, 39.19, 13.67, 0.008 mW
-     - run r16
+     - 13.19, 38.80, 13.62, 0.008 mW
+     - run r21
    * - Leakage, within the power above
      -
      -
-     - 0.012 mW
-     - run r16
+     - 0.010 mW
+     - run r21
    * - Static drop on ``VDD``, fed at the 216 crossings
      -
      -
-     - 0.146% (1.76 mV)
-     - run r16
+     - 0.103% (1.23 mV)
+     - run r21
    * - Static drop on ``VSS``, fed at the 216 crossings
      -
      -
-     - 0.157% (1.88 mV)
-     - run r16
+     - 0.108% (1.30 mV)
+     - run r21
    * - Share of the 3% drop left to the top level, ``VDD`` and ``VSS``
      -
      -
-     - 2.854% (34.24 mV), 2.843% (34.12 mV)
-     - run r16
+     - 2.897% (34.77 mV), 2.892% (34.70 mV)
+     - run r21
    * - Static drop fed over every TopMetal1 strap, ``VDD`` and ``VSS``
      -
      -
@@ -445,13 +445,14 @@ points in the sign-off configuration no longer match the routed DEF. ``make unit
 Checked at block level
 ----------------------
 
-The sign-off of run r16, the sign-off of record, ran every check that applies to a block: the
+The sign-off of run r21, the sign-off of record of release 1.1, ran every check that applies to a block: the
 testbench on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes
 at the slow, typical and fast corners with extracted parasitics and 5% on-chip variation, port budgets and the clock
 skew at port registers, slew, capacitance and fanout, placement, routing, antennas inside the block, the supply grid,
 static drop, power, DRC, LVS, and the committed views against a fresh build. Every check passed. The project's own scripts
 passed the scan shift through every chain, the four-state reset simulation, register fanout, the per-stage slack
-table, the outline, the absence of TopMetal2 and the feed points, and ``make views`` held the views to each other.
+table, the outline, the absence of TopMetal2 and the feed points, the power breakdown against sign-off's power, and
+``make views`` held the views to each other.
 CI holds the placed block to the floorplan targets.
 
 Not checked at block level, so left to you:

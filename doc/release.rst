@@ -1,5 +1,169 @@
-Oloron-VEQ release 1.0
-======================
+Oloron-VEQ releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit cd3e4d1. It has release 1.0's RTL, testbench, cases, constraints, outline and targets, and it
+draws 65.61 mW on the sustained workload at 137.5 MHz, against 87.65 mW for release 1.0 (25.1% lower) and the
+release's goal of at most 70.0 mW. The testbench and its cases are locked and equal to release 1.0's, so both
+figures come from the same activity.
+
+What changed
+~~~~~~~~~~~~
+
+- **Clock tree** (commits 957d8a6 and f05f4cc). Release 1.0's tree was ``sg13g2_buf_16`` at every level, with a
+  repeater every 100 um, and its 1,461 buffers drew 34.35 mW. The tree of release 1.1 is built with
+  ``sg13g2_buf_8`` at the root and every branch point, leaf clusters of 8 for the library's fanout limit and no
+  forced repeater distance, and each register leaf is then sized to the smallest buffer that drives its load within
+  0.2 ns at the slow corner. The derivation is in the specification's clock structure section and the trials in
+  ``runs/r18_clock_tree_trials.rst``. The term-gate rewiring of ``flow/post_cts.tcl`` still runs and still finds
+  delay padding above taps 2, 3 and 4.
+- **Post-route ECO targets** (commit 2dc915f). The ECO repairs setup with 0.15 ns of margin to a target of 0.12 ns
+  and hold with 0.05 ns to 0.04 ns, so that sign-off keeps the 0.1 ns setup and 0.03 ns hold margins that the
+  release holds. Its settings moved into ``flow/eco.mk``, which the ECO's stage key reads.
+- **Power breakdown** (commit caf1d1b). ``make power-breakdown`` splits sign-off's power by class and by unit and
+  fails when its total or any of sign-off's groups differs by more than 2%. It is one of the own checks of ``make
+  signoff``.
+- **make signoff builds the views** (commit caf1d1b). Sign-off's ``rebuilt`` check reads them, so one command now
+  gives the verdict from a clean checkout.
+- **Power goal.** ``signoff/veq.toml`` holds ``power_mw`` at most 70.0 as a goal of the project's own
+  configuration. The locked limits are unchanged.
+- **README picture.** The README shows the unit picture, in which the SRAMs and the units can be read.
+
+Flip-flops were left as they are. No flip-flop uses ``Q_N``, but ``sg13g2_sdfrbpq_1`` read the same sequential power
+as ``sg13g2_sdfrbp_1`` on release 1.0's block, so the swap would only save area. The hold cells drew 0.19 mW in
+release 1.0 and were not a target. Traced to the pins that they delay, 624 of the 1,103 hold cells of release 1.1
+reach only SRAM inputs (data, BIST data and mask, and address pins) or the logic in front of them, 286 only scan
+inputs (``SCD``, the shift mode's paths), 114 only functional ``D`` inputs, and 79 more than one kind. The flow repairs hold with the scan enable free at the slow and fast corners, and sign-off's worst hold
+is at the fast corner in both modes.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power on the workload, typical corner, by ``make power-breakdown`` on each sign-off of record (r16 for 1.0, r21
+for 1.1), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0
+     - Release 1.1
+   * - Clock tree buffers and inverters
+     - 34.35
+     - 12.80
+   * - Clock gates
+     - 0.43
+     - 0.38
+   * - Flip-flops
+     - 39.19
+     - 38.80
+   * - Hold cells
+     - 0.19
+     - 0.16
+   * - Other logic
+     - 13.48
+     - 13.47
+   * - SRAMs
+     - 0.008
+     - 0.008
+   * - Total
+     - 87.65
+     - 65.61
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r16)
+     - Release 1.1 (r21)
+   * - Worst setup, functional: slow, typical, fast
+     - +0.150, +1.864, +2.695 ns
+     - +0.146, +1.959, +2.741 ns
+   * - Worst setup, scan shift: slow, typical, fast
+     - +1.097, +3.605, +4.992 ns
+     - +1.252, +3.690, +5.039 ns
+   * - Worst hold, functional: slow, typical, fast
+     - +0.153, +0.091, +0.033 ns
+     - +0.196, +0.114, +0.055 ns
+   * - Worst hold, scan shift: slow, typical, fast
+     - +0.159, +0.091, +0.033 ns
+     - +0.218, +0.124, +0.061 ns
+   * - Clock tree buffers (driving clock nets)
+     - 1,461 ``sg13g2_buf_16``
+     - 1,361: 946 ``sg13g2_buf_2``, 40 ``sg13g2_buf_4``, 375 ``sg13g2_buf_8``
+   * - Tree builder's dummy loads
+     - 255, 0.57 mW
+     - 233, 0.33 mW
+   * - ``clk`` insertion delay, mean: slow, fast
+     - 1.985, 0.856 ns
+     - 1.814, 0.718 ns
+   * - ``clk`` skew: slow, fast
+     - 0.350, 0.166 ns
+     - 0.446, 0.174 ns
+   * - Hold cells
+     - 1,199
+     - 1,103
+   * - Stage slack spread
+     - 1.063 ns
+     - 1.040 ns
+   * - Static drop, ``VDD`` and ``VSS``
+     - 0.146%, 0.157%
+     - 0.103%, 0.108%
+   * - Standard-cell area
+     - 813,562 um2
+     - 763,050 um2
+   * - Die area
+     - 1,707,552 um2
+     - 1,707,552 um2
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+
+How it was run
+~~~~~~~~~~~~~~
+
+The sign-off of record is run r21. A fresh clone of f05f4cc was placed beside the locked limits with an empty
+``build/``, and the flow ran from synthesis through the routed block. Its first ECO round, with release 1.0's
+targets, stopped at +0.088 ns setup, so the run was stopped there and the clone advanced to 2dc915f, which changes
+only the ECO's settings. make reran the ECO and every step after it, since only the ECO's stage key had changed,
+and ``make signoff SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` built the views and ran sign-off. That sign-off failed only
+``rebuilt``, because the committed timing models were still release 1.0's. The models that r21 had built were
+committed (dea9a2c), the clone advanced to it, and the same command ran again: it reran no flow stage, and its
+verdict was ``SIGNOFF PASS veq: 30 passed; not applicable: frozen, levels, faults, record``, with every own check
+passing. Its figures are in ``runs/signoff.csv`` (commit cd3e4d1).
+
+The release run is r22: a second fresh clone of f05f4cc beside the locked limits, with an empty ``build/``. Its
+flow gave the same stage databases as r21's through routing (the same hashes), it was stopped in its first ECO round
+and advanced to 2dc915f as r21 was, and its ECO gave the same database as r21's. Once r21's record was committed it
+was advanced to cd3e4d1, which adds the timing models, the record and documents, and ``make release
+SIGNOFF_JOBS=14`` reran no flow stage and ran ``signoff run signoff/veq.toml --release``, which allows nothing open
+and compares the figures with r21's record, and every own check. Its verdict had not been read when this note was written.
+
+Checked and not checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of r21 ran every check that applies to a block, as for release 1.0, with the power goal added. The own
+checks passed on r21: the stage table (spread 1.040 ns, ``runs/r21_stage_slack.txt``), register fanout (0 datapath registers over 16, ``runs/r21_register_fanout.txt``), the scan shift through 8 chains, the reset check (6 of 6 outputs known), the outline, the feed points, and the power breakdown (65.614 mW against sign-off's 65.615 mW, ``runs/r21_power_breakdown.txt``). What release 1.0 left unchecked is still unchecked (see below). The power figure
+rests on activity without cell delays, so glitch power is left out, as before.
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The clone sets hold 504 registers more than the fanout rule needs (``ceil(loads / 16)`` copies a set), 360 of
+  them in the coefficient sets, which the RTL copies once per multiply. At about 8 uW each that is roughly 4 mW on
+  the workload. Fewer copies would change the RTL, which this release leaves as it is.
+- The gated nets are built as H-trees below their gates, without clustering, so they hold more levels and buffers
+  than their 20 to 132 sinks need.
+- The tree builder's dummy loads (233 cells, 0.33 mW) are kept.
+- ``clock_tree_synthesis -delay_buffer_derate`` is dropped without a message by the command's own Tcl, and
+  ``set_cts_config -delay_buffer_derate`` changed nothing in the trials.
+- The weaknesses listed for release 1.0 below still stand, with tap 1's term gate as the update path of the worst
+  setup slack: its error sign launches from the term gate's branch and its coefficients capture at +0.146 ns in r21.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit c382462. Its design, flow and views are those of commit d540dbe; c382462 adds the record of
 run r16 and a change to the ``release`` make target, which builds no stage.
@@ -18,7 +182,7 @@ check. Its verdict was ``SIGNOFF PASS veq: 31 passed; not applicable: frozen, le
 (the same stage databases, netlist and views), but a release rebuilt from an empty ``build/`` was not run.
 
 Delivered
----------
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +213,7 @@ Delivered
      - ``signoff/``, ``runs/signoff.csv``
 
 Checked
--------
+~~~~~~~
 
 Sign-off of run r16 ran every check that applies to a block:
 
@@ -77,7 +241,7 @@ The project's own checks on the same run:
   feed points per net match the routed DEF), and ``scripts/check_views.py`` in ``make views``.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - Timing across the block's boundary with the top level's own tree, drivers and loads, and flat timing of the modem
   with both instances.
@@ -96,7 +260,7 @@ Not checked
 - Power comes from activity without cell delays, so glitch power is left out.
 
 Listed weaknesses
------------------
+~~~~~~~~~~~~~~~~~
 
 These are not failures of a check; each is also listed in the README.
 
