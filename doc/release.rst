@@ -139,7 +139,7 @@ flow gave the same stage databases as r21's through routing (the same hashes), i
 and advanced to 2dc915f as r21 was, and its ECO gave the same database as r21's. Once r21's record was committed it
 was advanced to cd3e4d1, which adds the timing models, the record and documents, and ``make release
 SIGNOFF_JOBS=14`` reran no flow stage and ran ``signoff run signoff/veq.toml --release``, which allows nothing open
-and compares the figures with r21's record, and every own check. Its verdict had not been read when this note was written.
+and compares the figures with r21's record, and every own check. Its verdict was ``SIGNOFF PASS veq: 31 passed; not applicable: frozen, levels, faults``, with the release bars applied, the record check passing against r21 (19 of 19 figures) and every own check passing.
 
 Checked and not checked
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -231,10 +231,10 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
    * - r22
      - f05f4cc, second fresh clone, empty ``build/``; ECO of 2dc915f; release run at cd3e4d1
      - views, full sign-off with ``--release``, own checks
-     - not read
-     - not read
-     - not read
+     - +0.146
      - 0
-     - not read
+     - +0.055
+     - 0
+     - 0
      - 38,173
      - r21_r22_release_1_1.rst

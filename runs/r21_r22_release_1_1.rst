@@ -79,7 +79,14 @@ Run r22: the release run
 ------------------------
 
 r22 was advanced to cd3e4d1 once r21's record was committed, and ``make release SIGNOFF_JOBS=14`` reran no flow
-stage. Its verdict had not been read when this record was written.
+stage. It ran the views' check, sign-off with the release bars and every own check in 19 minutes::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS veq: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal r21's: 65.61 mW, +0.146 ns worst setup, +0.055 ns worst hold, and a power breakdown of 65.614 mW.
 
 Not done
 --------

@@ -7,7 +7,7 @@ multiplies two linear taps, two third-order and one fifth-order memory tap, slic
 decisions to the LDPC demapper on the east edge. Kernels for 16 profiles sit in four 64x64 single-port SRAMs and are
 swapped at frame boundaries.
 
-**Release 1.1 is commit cd3e4d1. Its release run r22 had not finished when this README was written, so release 1.1 is not yet released.** It draws 65.61 mW per instance on
+**Release 1.1 is commit cd3e4d1, judged by the release run r22: SIGNOFF PASS veq: 31 passed (with `--release`; frozen, levels and faults not applicable; record passed against r21).** It draws 65.61 mW per instance on
 the sustained workload, against 87.65 mW for release 1.0, with every target of release 1.0 held. The sign-off of
 record is run r21, **SIGNOFF PASS veq: 30 passed**, with every own check passing. Both runs are fresh clones placed beside this
 checkout, so that the locked limits apply, with an empty `build/`; the release note `doc/release.rst` says how each
@@ -71,7 +71,7 @@ breakdown by class and unit; the stage table, the clone list and the power break
 (`runs/r21_stage_slack.txt`, `runs/r21_register_fanout.txt`, `runs/r21_power_breakdown.txt`, and release 1.0's
 `runs/r16_power_breakdown.txt`); the hand-off views, of which the abstract and the slow and fast timing models are
 committed in `views/` and compared with a fresh build by sign-off; the integration guide with the feed points of an
-assumed TopMetal2 grid; release 1.0 (runs r16 and r17) and release 1.1's sign-off of record (run r21) at 65.61 mW.
+assumed TopMetal2 grid; release 1.0 (runs r16 and r17) and release 1.1 (runs r21 and r22) at 65.61 mW.
 `make ci` runs the function checks beside the flow through global placement.
 
 Open, each a listed weakness rather than a failed check (see also `doc/release.rst`):
