@@ -159,6 +159,8 @@ Open in release 1.1
 - The tree builder's dummy loads (233 cells, 0.33 mW) are kept.
 - ``clock_tree_synthesis -delay_buffer_derate`` is dropped without a message by the command's own Tcl, and
   ``set_cts_config -delay_buffer_derate`` changed nothing in the trials.
+- Sign-off's ``rtl`` check rests 23 of 16,012 compare points on 20,000 random cycles rather than a proof, against 17
+  in release 1.0.
 - The weaknesses listed for release 1.0 below still stand, with tap 1's term gate as the update path of the worst
   setup slack: its error sign launches from the term gate's branch and its coefficients capture at +0.146 ns in r21.
 

@@ -90,6 +90,8 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
 - `clock_tree_synthesis -delay_buffer_derate` is dropped without a message by the command's own Tcl (it tests
   `[info exists info exists keys(...)]`), and `set_cts_config -delay_buffer_derate` changed nothing in the trials of
   `runs/r18_clock_tree_trials.rst`.
+- Sign-off's `rtl` check rests 23 of 16,012 compare points on 20,000 random cycles rather than a proof (run r21;
+  17 in run r16).
 - Not checked at block level: timing across the boundary and flat timing of the modem, capture in test mode and
   ATPG, the top level's own grid, dynamic drop and current density, metal density, antennas on nets that cross the
   block edge. The SRAMs are the kit's black boxes to DRC and LVS.
