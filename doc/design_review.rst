@@ -179,3 +179,61 @@ run in the last column passes. The status column gives the state at the commit n
        ``runs/r11_register_fanout.txt``) and of run r16, the sign-off of record (``runs/r16_stage_slack.txt``,
        ``runs/r16_register_fanout.txt``), each naming its run.
      - closed
+
+Release 1.2
+-----------
+
+A reading of the plan for spare cells and metal revision 1 against the rest of the plan, release 1.1's files and the
+sign-off tool's documentation found G1 to G5. Each is fixed in the specification or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 20 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - high
+     - Holding metal revision 1 to the masks it does not use fails. The router also moves neighbouring wires and
+       clock trunks, so a ``frozen`` list of untouched layers fails on them, and a list of the layers the change uses
+       fails on its first new Metal2 branch.
+     - The change is held to metal by ``base_layers`` and ``clock_tree``. A layer is named only for a mask that the
+       change really leaves as it was.
+     - ``frozen`` in the sign-off of metal revision 1, and the masks that changed in the release note.
+     - open
+   * - G2
+     - medium
+     - The flag's read and clear nets run about 1.2 mm between the output stage and the register core. A spare gate
+       input allows about 240 um of minimum-width wire below its joining layer, the flow repairs antennas by placing
+       diodes, and a new diode breaks ``base_layers``.
+     - Each spare group carries two unconnected ``sg13g2_antennanp``. The change's antenna repair only jumps layers
+       (``repair_antennas -jumper_only``) or connects a group's diode.
+     - ``antenna`` and ``frozen`` in the sign-off of metal revision 1.
+     - open
+   * - G3
+     - medium
+     - The base's ``rebuilt`` check compares the committed views with the base's, but metal revision 1 adds a load to
+       sample-register outputs, which moves their clock-to-output arcs by more than the 1% allowed.
+     - The ``rebuilt`` entries move to the configuration of metal revision 1, and the committed views are its own.
+     - ``rebuilt`` of metal revision 1 in ``make signoff``, which judges both levels.
+     - open
+   * - G4
+     - medium
+     - A spare flop created with no clock net is never clocked by the tree builder, and the scan stitching stops on
+       its missing clock net, or leaves it off the chains if it runs first.
+     - Each spare flop gets CLK on ``clk``, SCE on ``scan_en`` and its supplies when it is created, before the chains
+       are stitched. The flops are not ``dont_touch``.
+     - The CI floorplan check (spare count, every spare flop clocked and on a chain), and the scan shift check
+       through every chain of both levels.
+     - open
+   * - G5
+     - low
+     - ``ID`` was "0x56455100 + LINEAR_TAPS" with no fields. Firmware that subtracts the base reads 18 taps on metal
+       revision 1 and streams 21 coefficients over the slicer and step rows.
+     - ``ID`` has fields in the interface guide: 31:8 identifier, 7:4 metal revision, 3:0 tap count.
+     - Bench reads of ``ID`` on both levels (0x56455102 on the base, 0x56455112 on metal revision 1).
+     - open

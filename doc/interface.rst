@@ -193,10 +193,22 @@ Addresses are word addresses on ``reg_addr``. Unlisted addresses read zero and i
      - Description
    * - 0x00
      - ``ID``
-     - 31:0
+     - 31:8
      - RO
-     - 0x56455100 + ``LINEAR_TAPS``
-     - block identifier and linear tap count
+     - 0x564551
+     - block identifier
+   * -
+     -
+     - 7:4
+     - RO
+     - revision
+     - metal revision: 0 in the base layers of release 1.2 (and in releases 1.0 and 1.1), 1 in metal revision 1
+   * -
+     -
+     - 3:0
+     - RO
+     - ``LINEAR_TAPS``
+     - linear tap count, 2 in this block
    * - 0x01
      - ``CTRL``
      - 0
@@ -263,6 +275,12 @@ Addresses are word addresses on ``reg_addr``. Unlisted addresses read zero and i
      - RO
      - 0
      - ``waiting_profile``, profile of the waiting flag, zero when none waits
+   * -
+     -
+     - 13
+     - W1C
+     - 0
+     - ``output_clipped``, metal revision 1 only (reads 0 in the base): an equalized output symbol was clipped
    * - 0x03
      - ``BANK_ADDR``
      - 8:0
@@ -275,6 +293,17 @@ Addresses are word addresses on ``reg_addr``. Unlisted addresses read zero and i
      - RW
      - none
      - reads or writes the slot at ``BANK_ADDR``
+
+``ID`` reads 0x56455102 in the base and 0x56455112 in metal revision 1. Firmware takes the tap count from
+``ID[3:0]`` alone and the revision from ``ID[7:4]``; subtracting 0x56455100 from ``ID`` gives 18 on metal revision 1,
+which is wrong.
+
+``output_clipped`` (metal revision 1) is set by the clock edge that puts on the east port an output symbol with
+``out_valid`` high, bypass clear for that symbol (the symbol whose ``out_dec_i``, ``out_dec_q`` and ``out_profile`` are
+not masked), and ``out_i`` or ``out_q`` at a rail, -2048 (0x800) or +2047 (0x7FF). -2047 and +2046 do not set it, nor
+does a cycle with ``out_valid`` low or a symbol passed in bypass. Writing ``STATUS`` with bit 13 at 1 clears it; a
+clipped symbol in the same cycle as the write wins, and the bit stays set. The core reset (``rst_n``) clears it; the
+config reset (``cfg_rst_n``) alone does not. It reads 0 in the base layers.
 
 ``BANK_ADDR`` advances by one (modulo 512) after every access to ``BANK_DATA``, whether the access was performed or
 refused, so firmware can stream a whole profile. A ``BANK_DATA`` write changes only the addressed slot. The row layout
@@ -295,6 +324,14 @@ Meeting requests
      - Outcome
    * - ``STATUS`` write of 1 to a sticky bit, and the event that sets it, in the same cycle
      - the bit stays set
+   * - ``STATUS`` write of 1 to ``output_clipped`` and a clipped output symbol in the same cycle (metal revision 1)
+     - the bit stays set
+   * - core reset and ``output_clipped`` (metal revision 1)
+     - the bit clears, like every other core register
+   * - config reset alone and ``output_clipped`` (metal revision 1)
+     - the bit keeps its value; only the register port's handshake restarts
+   * - bypass and ``output_clipped`` (metal revision 1)
+     - symbols passed in bypass never set it, at a rail or not; the bit keeps its value through bypass
    * - bank access and the write-back that setting bypass started
      - the write-back goes first, then the access
    * - bank access with ``bypass`` clear or ``bist_en`` high

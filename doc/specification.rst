@@ -640,6 +640,79 @@ at a fixed distance. Clusters are built for the ungated tree only; each gated ne
 Release 1.0 used ``sg13g2_buf_16`` at every level with a repeater every 100 um. Its 1,461 buffers drove five loads
 each on average and drew 34.8 mW of the block's 87.7 mW on the workload.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a functional change found after tape-out can be made in the metal and via
+masks alone. Spares stand in groups on a grid of 120 um in each direction over the standard-cell rows. A grid point is
+dropped where the group would fall in an SRAM halo, in the north channel or in a placement blockage. Every logic cell
+then lies within 120 um (Manhattan) of a grid point, and within 120 um plus one grid step where a point next to an
+SRAM is dropped. That distance keeps a tap from a base register to its nearest spare well inside the 240 um or so of
+minimum-width wire that a spare gate input allows below its joining layer.
+
+Each group holds the cells below. The mix follows the changes that a block like this receives: a status flag on a
+datapath word, which compares a 12-bit word with constants (three or four 4-input gates a word), and a new register
+bit, which decodes the 8-bit register address and ORs a term into the read data's next state (2-input gates,
+inverters and the AOI and OAI pair). Metal revision 1, mapped onto these types alone, takes 59 gates: 17 ``inv_1``,
+15 ``nand2_1``, 7 ``nor2_1``, 6 ``nand4_1``, 9 ``nor4_1``, 4 ``o21ai_1`` and one ``a21oi_1``, with one flop. The
+4-input gates are doubled so that its 24-bit rail test draws from four or five groups rather than nine.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - a new register, with reset
+   * - ``sg13g2_nand2_1``, ``sg13g2_inv_1``
+     - 3 each
+     - decode and OR terms
+   * - ``sg13g2_nor2_1``, ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
+     - 2 each
+     - decode, wide compares
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - hold and select terms, a parity or count bit
+   * - ``sg13g2_buf_4``
+     - 1
+     - driver for a net across the block
+   * - ``sg13g2_antennanp``
+     - 2
+     - antenna diodes, unconnected in the base
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - as the fanout limit needs
+     - tie the spare inputs
+
+A spare gate drives about 240 fF of wire within the 2.5 ns transition limit at the slow corner only from its
+``sg13g2_buf_4``, so a net that crosses the block (the output stage and the register core are 1.2 mm apart) takes
+the buffer. A metal change cannot add a diode, so a long new net that breaks an antenna rule is mended by a layer
+jump or by connecting a group's spare diode beside the gate input.
+
+The groups are created after global placement and before the scan chains are stitched, and the detailed placer
+legalizes them with the rest. Gate inputs are tied low, gate outputs are left open, and the gates, buffer, diodes
+and ties are ``dont_touch``. The spare flop is connected when it is created: CLK to ``clk``, SCE to ``scan_en``,
+D tied low and RESET_B tied high. It is not ``dont_touch``, because the tree builder must buffer its clock pin, so
+it is clocked from the ungated register tree and is stitched into a scan chain like every flop. A flop taken by a
+change keeps its clock and its place in the chain. Every spare is named ``spare_g<group>_<cell><n>``, so that a
+script finds the spares by name.
+
+Metal revision 1
+----------------
+
+Metal revision 1 is the first change made on the spares. It gives ``ID`` its revision field (``ID`` reads 0x56455112)
+and adds ``STATUS.output_clipped`` (bit 13), as given in the interface guide. The flag is one register that is set
+at the clock edge that loads an equalized output symbol at either rail into the output registers, and is cleared by a
+write of 1 to bit 13, a set in the same cycle winning. The core reset clears it.
+
+The change is written as the difference between the next states of the patched and the base RTL, in terms of
+signals that the base netlist already has: the D inputs of the output registers, register outputs, the old next state
+of the read data bits 4 and 13, and the reset and test pins. Because ``ID[4]`` and ``STATUS[13]`` read zero in the
+base, each new read term is ORed into the old next state of its read data bit. The difference is mapped onto the
+spare types alone, and each gate takes the nearest free spare of its type. The nets that the change touches are
+routed again on the base's own tracks, and no cell is added, removed or moved.
+
 Fanout
 ------
 
