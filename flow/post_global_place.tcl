@@ -1,4 +1,5 @@
-# Pin cells and scan chains after global placement
+# Pin cells, spare cells and scan chains after global placement
 
 source flow/pin_cells.tcl
+source flow/spares.tcl
 source flow/scan_stitch.tcl

@@ -391,6 +391,7 @@ report "scan enable" [expr {![llength $free_enables]}] \
 # Trace each chain from scan_in to scan_out
 set first_stage_patterns [flow_setting VEQ_SYNC_FIRST_STAGES]
 set chained 0
+set chained_flops [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
   set clock [expr {$chain == 0 ? "cfg_clk" : "clk"}]
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -415,6 +416,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
     lappend flops $target
+    dict set chained_flops [$target getName] $chain
     set net [[$target findITerm Q] getNet]
   }
   set foreign [llength [lmap flop $flops {
@@ -435,6 +437,302 @@ for {set chain 0} {$chain < 8} {incr chain} {
     [expr {$problem ne "" ? $problem : "[llength $flops] flops on $clock, $foreign on another clock[expr {$last_stage ne "" ? ", ends on synchronizer first stage $last_stage" : ""}]"}]
 }
 report "scan coverage" [expr {$chained == [llength $scan_flops]}] "$chained of [llength $scan_flops] scan flops on the chains"
+
+# Spare cells
+# Read the grid pitch and the group contents from the flow script that places them
+set handle [open flow/spares.tcl]
+set spares_text [read $handle]
+close $handle
+if {![regexp -line {^set spare_pitch\s+([0-9.]+)\s*$} $spares_text -> spare_pitch] ||
+    ![regexp {\nset spare_mix \{([^\}]*)\}} $spares_text -> spare_mix] ||
+    ![regexp -line {^set spare_fanout_limit\s+([0-9]+)\s*$} $spares_text -> fanout_limit] ||
+    ![regexp -line {^set spare_tie_low \{(\S+) \S+\}$} $spares_text -> tielo_master] ||
+    ![regexp -line {^set spare_tie_high \{(\S+) \S+\}$} $spares_text -> tiehi_master]} {
+  error "spare_pitch, spare_mix, spare_fanout_limit or the tie cells not found in flow/spares.tcl"
+}
+set distance_allowance 40.0
+
+# Sort the spare cells into their groups
+set groups [dict create]
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(g[0-9]+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+    if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+      lappend spare_flops $inst
+    }
+  }
+}
+
+# Collect the keep-outs: each SRAM with its halo, the channel above each north SRAM, and every placement blockage
+set halo [expr {round([flow_setting VEQ_MACRO_HALO] * $dbu)}]
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend keep_outs [list "halo of [$inst getName]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  if {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]} {
+    lappend keep_outs [list "channel over [$inst getName]" [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}] \
+      [expr {[$box xMax] + $halo}] [$core yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keep_outs [list "blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Derive the group count: one group at the centre of each grid cell whose centre is on a row and outside the keep-outs
+set columns [expr {int(ceil([$core dx] / ($spare_pitch * $dbu)))}]
+set grid_rows [expr {int(ceil([$core dy] / ($spare_pitch * $dbu)))}]
+set expected_groups 0
+for {set j 0} {$j < $grid_rows} {incr j} {
+  for {set i 0} {$i < $columns} {incr i} {
+    set x [expr {[$core xMin] + ($i + 0.5) * [$core dx] / $columns}]
+    set y [expr {[$core yMin] + ($j + 0.5) * [$core dy] / $grid_rows}]
+    set usable 0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {$x >= [$row_box xMin] && $x < [$row_box xMax] && $y >= [$row_box yMin] && $y < [$row_box yMax]} {
+        set usable 1
+      }
+    }
+    foreach keep_out $keep_outs {
+      lassign $keep_out name x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        set usable 0
+      }
+    }
+    incr expected_groups $usable
+  }
+}
+report "spare groups" [expr {[dict size $groups] == $expected_groups}] \
+  [format "%d groups, %d expected from a grid of %d x %d at a pitch of at most %.0f um" [dict size $groups] \
+    $expected_groups $columns $grid_rows $spare_pitch]
+
+# Check each group's contents against the mix, with one tie cell for every started run of loads
+set low_pins 0
+set high_pins 0
+set flop_master ""
+set wanted [dict create]
+foreach {master_name count} $spare_mix {
+  dict set wanted $master_name $count
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "spare master $master_name not in the database's libraries"
+  }
+  if {[$master findMTerm CLK] ne "NULL"} {
+    set flop_master $master_name
+    incr low_pins $count
+    incr high_pins $count
+  } elseif {[$master getType] ne "CORE_ANTENNACELL"} {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        incr low_pins $count
+      }
+    }
+  }
+}
+dict set wanted $tielo_master [expr {($low_pins + $fanout_limit - 1) / $fanout_limit}]
+dict set wanted $tiehi_master [expr {($high_pins + $fanout_limit - 1) / $fanout_limit}]
+set wrong_groups {}
+dict for {group insts} $groups {
+  set found [dict create]
+  foreach inst $insts {
+    set master_name [[$inst getMaster] getName]
+
+    # Count a flop that timing repair resized as the flop of the mix
+    if {$flop_master ne "" && [regsub {_[0-9]+$} $master_name {}] eq [regsub {_[0-9]+$} $flop_master {}]} {
+      set master_name $flop_master
+    }
+    dict incr found $master_name
+  }
+  if {[lsort -stride 2 -index 0 $found] ne [lsort -stride 2 -index 0 $wanted]} {
+    lappend wrong_groups "$group ([llength $insts] cells)"
+  }
+}
+set group_cells [tcl::mathop::+ 0 {*}[dict values $wanted]]
+report "spare group contents" [expr {![llength $wrong_groups]}] [expr {[llength $wrong_groups] ?
+  [join [lrange $wrong_groups 0 4] ", "] : "every group holds the mix of flow/spares.tcl and its ties, $group_cells cells"}]
+
+# Keep the spares out of the halos, the north channel and the blockages
+set intruders {}
+dict for {group insts} $groups {
+  foreach inst $insts {
+    set box [$inst getBBox]
+    foreach keep_out $keep_outs {
+      lassign $keep_out name x1 y1 x2 y2
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        lappend intruders "[$inst getName] in $name"
+      }
+    }
+  }
+}
+report "spare keep-outs" [expr {![llength $intruders]}] [expr {[llength $intruders] ?
+  [join [lrange $intruders 0 4] ", "] : "no spare cell in a halo, the north channel or a blockage"}]
+
+# Measure from every logic cell to the centre of the nearest group, along the routing directions
+# Inside the grid a cell is at most half a pitch from a group each way, so at most one pitch in all. The rows along
+# the SRAM halos face a row of skipped points, and the south rows of the middle band lie about 95 um below the first
+# row of groups, so they reach about 150 um. The allowance covers them. Cells that global placement left inside a
+# keep-out are not counted, because legalization moves them out.
+set centres {}
+dict for {group insts} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  lappend centres [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+set farthest 0.0
+set farthest_name ""
+set unplaced_cells 0
+if {[llength $centres]} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_g* [$inst getName]] || [regexp {^sg13g2_(fill|decap)} [$master getName]] ||
+        [$master getType] in {CORE_ANTENNACELL CORE_SPACER CORE_WELLTAP} ||
+        [$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set inside 0
+    foreach keep_out $keep_outs {
+      lassign $keep_out name x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      incr unplaced_cells
+      continue
+    }
+    set nearest Inf
+    foreach {centre_x centre_y} $centres {
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_name [$inst getName]
+    }
+  }
+}
+set farthest [expr {$farthest / $dbu}]
+report "spare distance" [expr {[llength $centres] && $farthest <= $spare_pitch + $distance_allowance}] \
+  [format "%.1f um from %s to the nearest group (limit %.0f um plus %.0f), %d cells in keep-outs left out" $farthest \
+    $farthest_name $spare_pitch $distance_allowance $unplaced_cells]
+
+# Trace each spare flop's clock up through tree buffers to the clk port, and hold its leaf to the fanout limit
+set unclocked {}
+set crowded {}
+set leaves [dict create]
+foreach flop $spare_flops {
+  set net [[$flop findITerm CLK] getNet]
+  set leaf $net
+  set root ""
+  for {set depth 0} {$depth < 32 && $net ne "NULL" && $root eq ""} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set root [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$root ne "" || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$root ne "clk"} {
+    lappend unclocked "[$flop getName] ([expr {$driver eq "" ? "no driver" : "from [$driver getName]"}])"
+  } elseif {$leaf ne $net} {
+    dict set leaves [$leaf getName] 1
+    set loads [expr {[llength [$leaf getITerms]] - 1}]
+    if {$loads > $fanout_limit} {
+      lappend crowded "[$leaf getName] ($loads loads)"
+    }
+  }
+}
+report "spare clocks" [expr {[llength $spare_flops] && ![llength $unclocked] && ![llength $crowded]}] \
+  [expr {[llength $unclocked] || [llength $crowded] ? [join [lrange [concat $unclocked $crowded] 0 4] ", "] :
+    [expr {[dict size $leaves] ? "[llength $spare_flops] spare flops on the ungated clk tree,\
+    [dict size $leaves] leaves within $fanout_limit loads" : "[llength $spare_flops] spare flops on the clk port net"}]}]
+
+# Hold the spare flops to scan enable and the chains
+set unchained {}
+foreach flop $spare_flops {
+  set data [[$flop findITerm SCD] getNet]
+  if {[source_port [[$flop findITerm SCE] getNet] {A}] ne "scan_en"} {
+    lappend unchained "[$flop getName] SCE not on scan_en"
+  } elseif {$data eq "NULL" || ![dict exists $chained_flops [$flop getName]]} {
+    lappend unchained "[$flop getName] off the chains"
+  }
+}
+report "spare scan" [expr {[llength $spare_flops] && ![llength $unchained]}] [expr {[llength $unchained] ?
+  [join [lrange $unchained 0 4] ", "] : "[llength $spare_flops] spare flops on scan_en and on the chains"}]
+
+# Check that every spare input is tied, the diodes are free and the tie nets stay within the fanout limit
+set loose {}
+dict for {group insts} $groups {
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        if {$net ne "NULL"} {
+          lappend loose "[$inst getName]/$pin connected"
+        }
+        continue
+      }
+      if {$pin in {CLK SCE SCD}} {
+        continue
+      }
+      set tie [expr {$pin eq "RESET_B" ? $tiehi_master : $tielo_master}]
+      set driver ""
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ne $tie || ![string match "spare_${group}_*" [$driver getName]]} {
+        lappend loose "[$inst getName]/$pin"
+      } elseif {[llength [$net getITerms]] - 1 > $fanout_limit} {
+        set overload "[$net getName] drives [expr {[llength [$net getITerms]] - 1}] pins"
+        if {$overload ni $loose} {
+          lappend loose $overload
+        }
+      }
+    }
+    set touch [expr {[$master findMTerm CLK] eq "NULL"}]
+    if {[$inst isDoNotTouch] != $touch} {
+      lappend loose "[$inst getName] dont_touch [$inst isDoNotTouch]"
+    }
+  }
+}
+report "spare ties" [expr {[dict size $groups] && ![llength $loose]}] [expr {[llength $loose] ? [join [lrange $loose 0 4] ", "] :
+  "every spare input tied by its own group within $fanout_limit loads, diodes free, dont_touch on all but the flops"}]
 
 if {$failures} {
   puts "Floorplan check: $failures items failed"
