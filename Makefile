@@ -162,8 +162,27 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 eco: $(ECO_RESULTS)/6_final.gds
 
+include flow/mr1.mk
+
+# The own checks judge one level at a time: the base (the eco variant) or metal revision 1
+LEVEL ?= base
+ifeq ($(LEVEL),mr1)
+LEVEL_RESULTS = $(MR1_RESULTS)
+LEVEL_CONFIG = signoff/veq_mr1.toml
+LEVEL_SIGNOFF = build/signoff/mr1
+LEVEL_DEFINES =
+else ifeq ($(LEVEL),base)
+LEVEL_RESULTS = $(ECO_RESULTS)
+LEVEL_CONFIG = signoff/veq.toml
+LEVEL_SIGNOFF = build/signoff/full
+LEVEL_DEFINES = -D routed=eco
+else
+$(error LEVEL is base or mr1, not $(LEVEL))
+endif
+LEVEL_REPORTS = $(WORK_HOME)/reports/$(LEVEL)
+
 # Sign-off's slow-corner views and parasitics of the signed-off block
-SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_OUT ?= $(LEVEL_SIGNOFF)
 SIGNOFF_SLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SIGNOFF_OUT)/liberty$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 SIGNOFF_SLOW_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
@@ -171,10 +190,10 @@ SIGNOFF_SLOW_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 # Worst setup slack per pipeline stage and loop on the signed-off block, timed as sign-off times it
 STAGE_OUTPUT ?= 10
 stage-check:
-	@mkdir -p $(WORK_HOME)/reports
+	@mkdir -p $(LEVEL_REPORTS)
 	STAGE_LIBERTY="$(SIGNOFF_SLOW_LIBERTY)" STAGE_ODB=$(SIGNOFF_OUT)/layout/final.odb STAGE_SPEF=$(SIGNOFF_SLOW_SPEF) \
 	  STAGE_SDC=constraints/veq.sdc STAGE_SETUP_REPORT=$(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/setup.rpt \
-	  STAGE_OUTPUT=$(STAGE_OUTPUT) STAGE_REPORT=$(WORK_HOME)/reports/stage_slack.txt \
+	  STAGE_OUTPUT=$(STAGE_OUTPUT) STAGE_REPORT=$(LEVEL_REPORTS)/stage_slack.txt \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/stage_slack.tcl
 
 # Sign-off of the block after the ECO, then every check of the project's own, failing at the end if any failed
@@ -184,7 +203,7 @@ OWN_CHECKS = stage-check reset-check scan-check fanout-check outline-check power
 
 # Power of the signed-off block by class and by unit on the workload, at the typical corner of sign-off's power run
 POWER_OUT ?= $(SIGNOFF_OUT)
-POWER_REPORT ?= $(WORK_HOME)/reports/power_breakdown.txt
+POWER_REPORT ?= $(LEVEL_REPORTS)/power_breakdown.txt
 POWER_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(POWER_OUT)/liberty$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
 
@@ -197,34 +216,45 @@ power-breakdown:
 	  POWER_REPORT=$(POWER_REPORT) \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/power_breakdown.tcl
 
-# Build the hand-off views first, because sign-off's rebuilt check compares them with the committed ones
-signoff: eco
+# Sign-off of one level, then its own checks, failing at the end if any failed
+.PHONY: signoff-level
+signoff-level:
+	@status=0; \
+	echo "== sign-off of $(LEVEL) with $(LEVEL_CONFIG)"; \
+	signoff run $(LEVEL_CONFIG) -D work=$(WORK_HOME) $(LEVEL_DEFINES) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check on $(LEVEL)"; \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $$check || { echo "FAILED $$check on $(LEVEL)"; status=1; }; \
+	done; \
+	exit $$status
+
+# Judge the base and metal revision 1. The hand-off views are metal revision 1's and are built first, because its
+# rebuilt check compares them with the committed ones.
+signoff: eco mr1
 	$(MAKE) --no-print-directory views
 	@status=0; \
-	signoff run signoff/veq.toml -D work=$(WORK_HOME) -D routed=eco --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
-	done; \
+	$(MAKE) --no-print-directory LEVEL=base signoff-level || status=1; \
+	$(MAKE) --no-print-directory LEVEL=mr1 signoff-level || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 
 # Release: sign-off with the release bars, which allow nothing open, and every own check.
 # The release compares its figures with runs/signoff.csv, so the record is written first, by make signoff
 # SIGNOFF_ARGS=--record in a run of its own, and committed. Sign-off refuses --record together with --release.
 .PHONY: release
-release: eco
+release: eco mr1
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release"
 
 # Figures of the integration guide: clock insertion delay and skew at the slow and fast corners with sign-off's
 # parasitics, then power and the drop of each rail from the sign-off report
-CLOCK_REPORTS ?= $(WORK_HOME)/reports/clock
+CLOCK_REPORTS ?= $(LEVEL_REPORTS)/clock
 
 .PHONY: integration-figures power-sources power-sources-check units-picture
 integration-figures: $(SRAM_VIEWS)
 	@mkdir -p $(CLOCK_REPORTS)
 	for corners in slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C; do \
 	  cells=$${corners%%:*}; sram=$${corners##*:}; \
-	  CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SDC=constraints/veq.sdc CLOCK_CORNER=$$cells \
+	  CLOCK_ODB=$(LEVEL_RESULTS)/6_final.odb CLOCK_SDC=constraints/veq.sdc CLOCK_CORNER=$$cells \
 	    CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$cells.spef CLOCK_REPORT=$(CLOCK_REPORTS)/$$cells.txt \
 	    CLOCK_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$cells.lib $(WORK_HOME)/kit/RM_IHPSG13_1P_64x64_c2_bm_bist_$$sram.lib" \
 	    openroad -no_init -no_splash -threads 2 -exit scripts/clock_report.tcl || exit 1; \
@@ -235,12 +265,12 @@ integration-figures: $(SRAM_VIEWS)
 	  [print("ir", item["name"], item["text"]) for item in report["checks"]["ir"]["items"]]' $(SIGNOFF_OUT)/report.json
 
 # Feed points of each supply under the top level's assumed TopMetal2 straps, for [power] in the sign-off configuration
-POWER_DEF ?= $(ECO_RESULTS)/6_final.def
+POWER_DEF ?= $(LEVEL_RESULTS)/6_final.def
 power-sources:
 	@$(PYTHON_EXE) scripts/power_sources.py $(POWER_DEF)
 
 power-sources-check:
-	$(PYTHON_EXE) scripts/power_sources.py $(POWER_DEF) --check signoff/veq.toml
+	$(PYTHON_EXE) scripts/power_sources.py $(POWER_DEF) --check signoff/veq.common.toml
 
 # Picture of the final block with its units coloured, for the integration guide
 units-picture:
@@ -271,12 +301,18 @@ model-test:
 bench:
 	signoff run signoff/veq.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
 
+# Bench of metal revision 1 on the patched sources, which fails if the patch no longer applies
+MR1_BENCH_CHECKS ?= lock,design,bench
+.PHONY: bench-mr1
+bench-mr1: mr1-sources
+	signoff run signoff/veq_mr1.toml --only $(MR1_BENCH_CHECKS) --out build/signoff/mr1_bench -j 4
+
 # Constraints and taps of the placed database, before routing
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/veq.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j 4
 
 # Register fanout on the signed-off block, with the clone list against the figures of a placed run without clones
-REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/veq/base
+REPORTS = $(LEVEL_REPORTS)
 REGFAN_BEFORE_TSV ?= runs/clone_free_placement.tsv
 
 .PHONY: fanout-check fanout-before outline-check
@@ -295,7 +331,7 @@ fanout-before: $(WORK_HOME)/kit/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.l
 	  openroad -no_init -no_splash -threads 4 -exit scripts/register_fanout.tcl
 
 # Outline and top layers of the final GDS
-OUTLINE_GDS ?= $(ECO_RESULTS)/6_final.gds
+OUTLINE_GDS ?= $(LEVEL_RESULTS)/6_final.gds
 PYTHON_EXE ?= python3
 outline-check:
 	OUTLINE_GDS=$(OUTLINE_GDS) $(PYTHON_EXE) scripts/check_outline.py
@@ -304,13 +340,13 @@ outline-check:
 SIM_DIR ?= $(WORK_HOME)/sim
 
 .PHONY: reset-check scan-check
-reset-check: NETLIST ?= $(ECO_RESULTS)/6_final.v
+reset-check: NETLIST ?= $(LEVEL_RESULTS)/6_final.v
 reset-check:
-	scripts/reset_check.sh $(NETLIST) $(SIM_DIR)/reset_check
+	scripts/reset_check.sh $(NETLIST) $(SIM_DIR)/$(LEVEL)/reset_check
 
-scan-check: NETLIST ?= $(ECO_RESULTS)/6_final.v
+scan-check: NETLIST ?= $(LEVEL_RESULTS)/6_final.v
 scan-check:
-	python3 scripts/scan_check.py $(NETLIST) $(SIM_DIR)/scan_check
+	python3 scripts/scan_check.py $(NETLIST) $(SIM_DIR)/$(LEVEL)/scan_check
 
 # Everything that CI runs
 # Run the function checks beside the flow through global placement, which share no files
@@ -319,6 +355,7 @@ ci-function:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory bench-mr1
 
 ci-layout: ci-place
 	$(MAKE) --no-print-directory early
