@@ -276,6 +276,11 @@ power-sources-check:
 units-picture:
 	$(PYTHON_EXE) scripts/unit_picture.py $(ECO_RESULTS)/6_final.odb doc/images/units.png
 
+# Picture of the spare groups over the units of metal revision 1, with the spares that it uses marked
+.PHONY: spares-picture
+spares-picture:
+	$(PYTHON_EXE) scripts/spares_picture.py $(MR1_RESULTS)/6_final.odb doc/images/spares.png $(MR1_RESULTS)/mr1_spares_used.txt
+
 # Floorplan and scan targets on a placed database
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 check-floorplan:

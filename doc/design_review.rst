@@ -210,8 +210,9 @@ sign-off tool's documentation found G1 to G5. Each is fixed in the specification
      - The flag's read and clear nets run about 1.2 mm between the output stage and the register core. A spare gate
        input allows about 240 um of minimum-width wire below its joining layer, the flow repairs antennas by placing
        diodes, and a new diode breaks ``base_layers``.
-     - Each spare group carries two unconnected ``sg13g2_antennanp``. The change's antenna repair only jumps layers
-       (``repair_antennas -jumper_only``) or connects a group's diode.
+     - Each spare group carries two unconnected ``sg13g2_antennanp``. The change's antenna repair only connects a
+       group's diode beside the gate input. Layer jumps by ``repair_antennas -jumper_only`` were tried on a trial
+       block and left 12,086 routing violations after the first pass, against 701 without them, so they are not used.
      - ``antenna`` and ``frozen`` in the sign-off of metal revision 1.
      - open
    * - G3

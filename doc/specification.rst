@@ -687,8 +687,8 @@ inverters and the AOI and OAI pair). Metal revision 1, mapped onto these types a
 
 A spare gate drives about 240 fF of wire within the 2.5 ns transition limit at the slow corner only from its
 ``sg13g2_buf_4``, so a net that crosses the block (the output stage and the register core are 1.2 mm apart) takes
-the buffer. A metal change cannot add a diode, so a long new net that breaks an antenna rule is mended by a layer
-jump or by connecting a group's spare diode beside the gate input.
+the buffer. A metal change cannot add a diode, so a long new net that breaks an antenna rule is mended by connecting a
+group's spare diode beside the gate input.
 
 The groups are created after global placement and before the scan chains are stitched, and the detailed placer
 legalizes them with the rest. Gate inputs are tied low, gate outputs are left open, and the gates, buffer, diodes

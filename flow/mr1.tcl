@@ -98,6 +98,25 @@ foreach net [$block getNets] {
   }
 }
 
+# Take the fillers out for routing and put the same ones back after it, so that the router sees the cells that it
+# saw when the block was routed before filling
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
+  }
+}
+puts "Took out [llength $fillers] fillers for routing"
+
+# Open the global router before any change, so that it sees every net that the change touches
+# Started after the edits, it keeps the old guides of those nets, and detailed routing then stops on pins that no
+# guide reaches (DRT-1231, DRT-0222).
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
 # Find the free spares by name and type
 # A gate is free while its output is open, a flop while its D is on a spare tie, a diode while its pin is open.
 set free [dict create]
@@ -390,22 +409,20 @@ foreach net $new_nets {
   puts [format "%-28s %-16s drives %s, %.0f um" [$nearest getName] sg13g2_buf_4 [$net getName] $length]
 }
 
-# Check that the change placed, removed or moved no cell
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]
-      || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    error "Cell $name was added, resized or moved"
+# Remove the tie nets that lost every load, leaving their tie cell open like a spare output
+# The router stops on a net whose only pin is its driver (DRT-0222).
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]] && [llength [$net getITerms]] == 1} {
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch $held
+    puts "Removed tie net [$net getName], which has no load left"
+    odb::dbNet_destroy $net
   }
 }
-if {[llength [$block getInsts]] != [dict size $cells_before]} {
-  error "The change removed cells"
-}
-
-# Open the global router for incremental changes
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
 
 # Destroy the wires of every net whose pins changed
 set rerouted {}
@@ -455,9 +472,10 @@ proc veq_detailed_route {block arguments rerouted_name} {
   error "Detailed routing still failed after $attempt attempts"
 }
 
-# Route the changed nets, with layer jumps for antenna ratios
+# Route the changed nets
+# No jumper insertion here: repair_antennas -jumper_only on the incremental routes left 12,086 violations after the
+# first detailed-routing pass, against 701 without it, on a trial block of this release.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_mr1.rpt
-repair_antennas -jumper_only
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_mr1_drc.rpt -droute_end_iter 64 -verbose 1]
 veq_detailed_route $block $route_arguments rerouted
 
@@ -497,6 +515,30 @@ for {set round 1} {$round <= 3} {incr round} {
   veq_detailed_route $block $route_arguments rerouted
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_mr1_antennas.log
+
+# Put the fillers back where they were, under their own names
+foreach filler $fillers {
+  lassign $filler name master x y orient status
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "Cannot put filler $name back"
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
+global_connect
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]
+      || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    error "Cell $name differs from the base after routing"
+  }
+}
+if {[llength [$block getInsts]] != [dict size $cells_before]} {
+  error "The block holds [llength [$block getInsts]] cells after routing, the base [dict size $cells_before]"
+}
+puts "Put back [llength $fillers] fillers, every cell as in the base"
 if {![design_is_routed]} {
   error "Metal revision 1 left unrouted nets"
 }
