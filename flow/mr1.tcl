@@ -68,6 +68,86 @@ proc veq_reconnect {iterm net} {
   $inst setDoNotTouch $held
 }
 
+# List the nets that carry the same signal through a tree of buffers: up to the tree's root, then down every branch
+proc veq_buffer_tree {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set tree {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+proc veq_load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Connect a pin to a base signal on the copy of it nearest to the pin that has room for one more load
+# The library's fanout limit is 8, and a port net may feed only its buffers, so a full net or a port net gives way
+# to another net of its buffer tree.
+proc veq_connect_signal {iterm net} {
+  if {[veq_load_count $net] < 8 && ![llength [$net getBTerms]]} {
+    veq_reconnect $iterm $net
+    return $net
+  }
+  set point [veq_center [$iterm getInst]]
+  set best ""
+  foreach candidate [veq_buffer_tree $net] {
+    if {[veq_load_count $candidate] >= 8 || [llength [$candidate getBTerms]]} {
+      continue
+    }
+    set driver ""
+    foreach other [$candidate getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set distance [veq_distance [veq_center $driver] $point]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "No copy of [$net getName] has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  puts "Connected [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to [$best getName], a copy of [$net getName]"
+  veq_reconnect $iterm $best
+  return $best
+}
+
 # Take the free spare of a type nearest to a point
 proc veq_take_spare {free_name type point} {
   upvar $free_name free
@@ -195,22 +275,13 @@ foreach line [split [read $input] "\n"] {
       dict set tap_position $port [veq_center $inst]
     }
     port {
-      # Take the net behind the port's input buffer, which reaches the core
+      # Take the port's net, which the connection moves to a buffered copy
       set bterm [$block findBTerm $name]
       if {$bterm eq "NULL"} {
         error "No port $name"
       }
       set net [$bterm getNet]
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads $iterm
-        }
-      }
-      set inst [[lindex $loads 0] getInst]
-      if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        set net [[veq_iterm $inst X] getNet]
-      }
+      set inst [[lindex [$net getITerms] 0] getInst]
       dict set tap_net $port $net
       dict set tap_position $port [veq_center $inst]
     }
@@ -362,11 +433,17 @@ dict for {name gate} $gates {
   set inst [dict get $assigned $name]
   lappend used [$inst getName]
   dict for {pin bits} [lindex $gate 1] {
-    veq_reconnect [veq_iterm $inst $pin] [dict get $bit_net [lindex $bits 0]]
+    set net [dict get $bit_net [lindex $bits 0]]
+    set iterm [veq_iterm $inst $pin]
+    if {[$iterm isInputSignal] && $net ni $new_nets} {
+      veq_connect_signal $iterm $net
+    } else {
+      veq_reconnect $iterm $net
+    }
   }
   puts [format "%-28s %-16s %s" [$inst getName] [lindex $gate 0] $name]
 }
-veq_reconnect [veq_iterm $register_inst RESET_B] $reset_net
+veq_connect_signal [veq_iterm $register_inst RESET_B] $reset_net
 
 # Move the changed registers' D pins to the new next state
 dict for {port iterm} $drive_pins {
