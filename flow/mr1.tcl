@@ -111,18 +111,33 @@ proc veq_load_count {net} {
   return $loads
 }
 
+# Tell whether a net can take one more load: the library's fanout limit is 8, and a port that feeds only buffers
+# must keep doing so. A port held by case analysis, such as test_mode, feeds logic directly in the base.
+proc veq_has_room {net} {
+  if {[veq_load_count $net] >= 8} {
+    return 0
+  }
+  if {![llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Connect a pin to a base signal on the copy of it nearest to the pin that has room for one more load
-# The library's fanout limit is 8, and a port net may feed only its buffers, so a full net or a port net gives way
-# to another net of its buffer tree.
 proc veq_connect_signal {iterm net} {
-  if {[veq_load_count $net] < 8 && ![llength [$net getBTerms]]} {
+  if {[veq_has_room $net]} {
     veq_reconnect $iterm $net
     return $net
   }
   set point [veq_center [$iterm getInst]]
   set best ""
   foreach candidate [veq_buffer_tree $net] {
-    if {[veq_load_count $candidate] >= 8 || [llength [$candidate getBTerms]]} {
+    if {![veq_has_room $candidate]} {
       continue
     }
     set driver ""
