@@ -112,7 +112,7 @@ proc veq_load_count {net} {
 }
 
 # Tell whether a net can take one more load: the library's fanout limit is 8, and a port that feeds only buffers
-# must keep doing so. A port held by case analysis, such as test_mode, feeds logic directly in the base.
+# (and diodes) must keep doing so. A port held by case analysis, such as test_mode, feeds logic directly in the base.
 proc veq_has_room {net} {
   if {[veq_load_count $net] >= 8} {
     return 0
@@ -121,7 +121,8 @@ proc veq_has_room {net} {
     return 1
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ![string match sg13g2_buf_* $master] && $master ne "sg13g2_antennanp"} {
       return 1
     }
   }
