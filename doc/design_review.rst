@@ -184,7 +184,8 @@ Release 1.2
 -----------
 
 A reading of the plan for spare cells and metal revision 1 against the rest of the plan, release 1.1's files and the
-sign-off tool's documentation found G1 to G5. Each is fixed in the specification or the flow.
+sign-off tool's documentation found G1 to G5. Each is fixed in the specification or the flow, and each was closed by
+run r23 (``runs/r23_release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +205,7 @@ sign-off tool's documentation found G1 to G5. Each is fixed in the specification
      - The change is held to metal by ``base_layers`` and ``clock_tree``. A layer is named only for a mask that the
        change really leaves as it was.
      - ``frozen`` in the sign-off of metal revision 1, and the masks that changed in the release note.
-     - open
+     - closed
    * - G2
      - medium
      - The flag's read and clear nets run about 1.2 mm between the output stage and the register core. A spare gate
@@ -214,14 +215,14 @@ sign-off tool's documentation found G1 to G5. Each is fixed in the specification
        group's diode beside the gate input. Layer jumps by ``repair_antennas -jumper_only`` were tried on a trial
        block and left 12,086 routing violations after the first pass, against 701 without them, so they are not used.
      - ``antenna`` and ``frozen`` in the sign-off of metal revision 1.
-     - open
+     - closed
    * - G3
      - medium
      - The base's ``rebuilt`` check compares the committed views with the base's, but metal revision 1 adds a load to
        sample-register outputs, which moves their clock-to-output arcs by more than the 1% allowed.
      - The ``rebuilt`` entries move to the configuration of metal revision 1, and the committed views are its own.
      - ``rebuilt`` of metal revision 1 in ``make signoff``, which judges both levels.
-     - open
+     - closed
    * - G4
      - medium
      - A spare flop created with no clock net is never clocked by the tree builder, and the scan stitching stops on
@@ -230,11 +231,11 @@ sign-off tool's documentation found G1 to G5. Each is fixed in the specification
        are stitched. The flops are not ``dont_touch``.
      - The CI floorplan check (spare count, every spare flop clocked and on a chain), and the scan shift check
        through every chain of both levels.
-     - open
+     - closed
    * - G5
      - low
      - ``ID`` was "0x56455100 + LINEAR_TAPS" with no fields. Firmware that subtracts the base reads 18 taps on metal
        revision 1 and streams 21 coefficients over the slicer and step rows.
      - ``ID`` has fields in the interface guide: 31:8 identifier, 7:4 metal revision, 3:0 tap count.
      - Bench reads of ``ID`` on both levels (0x56455102 on the base, 0x56455112 on metal revision 1).
-     - open
+     - closed

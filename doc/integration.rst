@@ -251,17 +251,17 @@ Every flip-flop is a scan flip-flop on one of eight chains. No chain inverts, an
    * - 0
      - ``cfg_clk``
      - 79
-   * - 1, 2, 3, 5, 6
+   * - 1, 2, 4, 6
      - ``clk``
-     - 664 each
-   * - 4, 7
+     - 677 each
+   * - 3, 5, 7
      - ``clk``
-     - 665 each
+     - 678 each
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. To shift, set ``test_mode`` and ``scan_en`` high and run
 both clocks at 25 MHz or less. Hold ``rst_n`` and ``cfg_rst_n`` high through the shift and move them only with the
-clocks stopped, because test mode hands them straight to the registers. A full load takes 665 shift cycles, so the
-first 586 bits shifted into chain 0 fall out of it. While ``scan_en`` is high the SRAM enables are forced low, so a
+clocks stopped, because test mode hands them straight to the registers. A full load takes 678 shift cycles, so the
+first 599 bits shifted into chain 0 fall out of it. While ``scan_en`` is high the SRAM enables are forced low, so a
 shift never writes the banks. The order of the flip-flops in each chain is written by the flow
 (``scan_chains.txt`` in the base variant's reports) and traced again from the final netlist by ``make scan-check``.
 
@@ -285,6 +285,24 @@ The block's power is measured on the sustained workload of the block testbench: 
 channel model at one symbol per cycle, with adaptation on, ``clk`` at 137.5 MHz and ``cfg_clk`` at 50 MHz. Activity
 comes from a gate-level run of the final netlist without cell delays, so glitch power is left out. The SRAMs are read
 and written only around profile switches, so their share is small. Two instances take twice the power in the table.
+
+Release 1.2 and metal revision 1
+--------------------------------
+
+Release 1.2 adds 100 spare groups to the base layers and makes its first metal-only change on them, metal revision
+1. The hand-off is metal revision 1. What you see change at the top level:
+
+- ``ID`` reads 0x56455112 (0x56455102 before). Take the tap count from ``ID[3:0]`` and the metal revision from
+  ``ID[7:4]``, as the Oloron-VEQ interface gives them.
+- ``STATUS`` bit 13 is ``output_clipped`` (W1C), which read 0 before.
+- The committed timing models are metal revision 1's (run r23). The change adds loads to the D inputs of the output
+  registers and the Q outputs of some register-port registers, so some internal paths and the clock-to-output arcs of
+  a few registers moved. The port arcs are within sign-off's ``rebuilt`` tolerance of the models that are committed.
+
+What stays as in release 1.1: the outline, the abstract (``veq.lef`` is unchanged), the pins and their shapes, the pin
+orders, the supply pins and straps, the feed points, the clock ports and the scan chains' ports. The spare flops sit
+on the scan chains, so each core chain is 13 flops longer (677 or 678 flops, against 664 or 665 before), and the
+spare cells draw about 1 mW.
 
 Hand-off views
 --------------

@@ -1,6 +1,181 @@
 Oloron-VEQ releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's block with spare cells in its base layers, and on that base its first functional
+change made in the metal masks alone, metal revision 1, which is the hand-off. The base's RTL, testbench, cases,
+constraints, outline and targets are release 1.1's.
+
+Release 1.2 is not released yet. Its record run r23 built both levels from a fresh clone with an empty ``build/``:
+the base read ``SIGNOFF PASS veq: 29 passed`` and metal revision 1 ``SIGNOFF PASS veq_mr1: 31 passed``, each with every
+own check passing, at 66.59 mW and 66.64 mW on the workload. The release run, one ``make release`` from a fresh clone
+of the release commit, has not been started.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- **Spare cells** (commit 4d59bb4). A change found after the masks are made should not need new base layers, so
+  100 spare groups now stand on a 120 um grid over the rows, outside the SRAM halos, the north channel and blockages.
+  Each holds a scan flip-flop with reset, 15 gates, a ``sg13g2_buf_4``, two unconnected antenna diodes and seven tie
+  cells. The mix and the pitch are derived in the specification's spare cells section. The spare flops are clocked
+  from the ungated register tree and stitched into the scan chains, and the floorplan check holds the groups, their
+  contents, their keep-outs, the distance from every logic cell, and the spare flops' clock and scan connections.
+- **Metal revision 1** (commits 654aefe to 727ba0f). ``ID`` gets its fields (31:8 identifier, 7:4 metal revision,
+  3:0 tap count), so firmware can tell the revision, and ``STATUS`` bit 13 ``output_clipped`` flags an equalized output
+  at a rail. The RTL, model, testbench, case and design-description changes stand as patches in ``eco/mr1/`` that
+  make applies to a copy under ``build/``. ``make mr1`` resynthesizes the patched RTL, maps the change logic of
+  ``eco/mr1/delta.sv`` onto the spare types, connects the nearest free spares, routes the touched nets, mends
+  antennas with spare diodes and writes the GDS. ``signoff/veq_mr1.toml`` judges it, with a ``frozen`` table against
+  the base's final database.
+- **Sign-off of both levels.** ``make signoff`` and ``make release`` judge the base with ``signoff/veq.toml`` and
+  metal revision 1 with ``signoff/veq_mr1.toml``, and run every own check on each. The settings that both share are in
+  ``signoff/veq.common.toml``. The ``rebuilt`` entries moved to metal revision 1's configuration, and the committed
+  views are its own (commit 2ce4c2c). CI applies the patches and runs the patched bench.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+The change logic, mapped onto the spare types, is 59 gates and the flag's flip-flop. ``make mr1`` gave each the
+nearest free spare of its type, drove one 477 um net from a spare ``sg13g2_buf_4``, and mended the one net that broke
+an antenna rule after routing (the output stage's valid, which the change loads) with five spare diodes beside its
+gate inputs. The flag's reset joined a copy of the core reset with room under the fanout limit, and the spare gate
+that reads ``rst_n`` took it behind the port's input buffer.
+
+.. list-table:: Spares used and left
+   :header-rows: 1
+
+   * - Cell
+     - Used
+     - Left
+   * - ``sg13g2_inv_1``
+     - 17
+     - 283
+   * - ``sg13g2_nand2_1``
+     - 15
+     - 285
+   * - ``sg13g2_nor2_1``
+     - 7
+     - 193
+   * - ``sg13g2_nand4_1``
+     - 6
+     - 194
+   * - ``sg13g2_nor4_1``
+     - 9
+     - 191
+   * - ``sg13g2_o21ai_1``
+     - 4
+     - 96
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 99
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 0
+     - 100 each
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - 99
+   * - ``sg13g2_buf_4``
+     - 1
+     - 99
+   * - ``sg13g2_antennanp``
+     - 5
+     - 195
+   * - All
+     - 66, in 17 groups
+     - 1,934
+
+144 nets were routed again: the 60 new nets, 48 base nets that the change reads or rewires (the output registers'
+D inputs, the register-port registers, the old next state of ``core_rdata[4]`` and ``core_rdata[13]``, the resets and
+``test_mode``, and the spare flop's scan link), and 36 spare tie nets that lost loads. Two tie nets lost every load
+and were removed, which leaves their tie cells open. The router also moved neighbouring wires. Compared layer by
+layer with the base's GDS (KLayout, XOR of each layer), the masks that changed are Metal1 (1.7 um2, the landing
+pads of new Via1 cuts), Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Activ, GatPoly, Cont,
+TopVia1, TopMetal1 and every other layer are unchanged.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r21)
+     - 1.2 base (r23)
+     - 1.2 metal revision 1 (r23)
+   * - Worst setup, functional, slow (ns)
+     - +0.146
+     - +0.179
+     - +0.177
+   * - Worst setup, shift, slow (ns)
+     - +1.252
+     - +1.075
+     - +0.709
+   * - Worst hold, every mode and corner (ns)
+     - +0.055
+     - +0.054
+     - +0.055
+   * - Power on the workload (mW)
+     - 65.61
+     - 66.59
+     - 66.64
+   * - ``clk`` skew (ns)
+     - 0.446 (slow, ``make integration-figures``)
+     - 0.434 (sign-off)
+     - 0.434 (sign-off)
+   * - Stage spread (ns)
+     - 1.040
+     - 0.931
+     - 0.951
+   * - Placed cells
+     - 49,850
+     - 52,683
+     - 52,683
+   * - Static drop
+     - 0.108%
+     - 0.123%
+     - 0.123%
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+
+How it was run
+~~~~~~~~~~~~~~
+
+The record run is r23 (``runs/r23_release_1_2.rst``): a fresh clone of 4d59bb4 beside the locked limits with an empty
+``build/``, which ran the flow to the base's ECO, then advanced to later commits that change no stage key of the base.
+``make signoff-level LEVEL=base SIGNOFF_ARGS=--record`` judged the base at 654aefe. ``make mr1`` built metal revision
+1 at 071281a, whose sign-off failed ``electrical`` (the fanout of the core reset leaf that the flag joined, and
+``rst_n`` taken from its port), so the connection rule was mended (ab4f169 to 727ba0f) and ``make mr1`` reran at
+727ba0f. Its views were committed (2009c33) and ``make signoff-level LEVEL=mr1 SIGNOFF_ARGS=--record`` judged it. The
+run used the level targets that ``make signoff`` calls, one after the other, not one ``make signoff``.
+
+Checked and not checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both sign-offs ran every check that applies, with ``frozen`` and ``rebuilt`` on metal revision 1, and the own checks
+passed on both levels: the stage table, register fanout, the scan shift through 8 chains (677 or 678 flops in each
+core chain), the reset check, the outline, the feed points and the power breakdown. The patched bench of metal
+revision 1 passed its 12 runs with the ``clipflag`` test, at 100% line and branch coverage and 90% of mutants (the
+survivors are release 1.1's four). The spare gates are tied in the base, so no test reads them until a change uses
+them. The change logic was checked as a whole by ``equiv`` and ``rtl`` against the patched RTL; no separate proof of
+``eco/mr1/delta.sv`` was run. The integration guide's measured clock and drop figures were not measured again on r23.
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- The release run of release 1.2 has not been run.
+- The farthest logic cells (the SRAM pin registers in the south rows of the middle band) are about 150 um from a
+  spare group, beyond the plan's 120 um; the floorplan check allows 160 um.
+- Layer jumps for antenna repair were left out, because ``repair_antennas -jumper_only`` on the incremental routes
+  left 12,086 routing violations on a trial block. A long net of a later change can be mended only by spare diodes.
+- The resynthesized netlist of metal revision 1 has 38,487 logic cells against the base's 38,173: synthesis of the
+  patched RTL moves more than the change. It serves only ``equiv`` and ``rtl``; the layout holds the base's cells.
+- ``frozen`` counts 2 cells removed, taken to be the two tie cells left with no net (see above).
+- The weaknesses listed for release 1.1 below still stand.
+
 Release 1.1
 -----------
 

@@ -690,6 +690,13 @@ A spare gate drives about 240 fF of wire within the 2.5 ns transition limit at t
 the buffer. A metal change cannot add a diode, so a long new net that breaks an antenna rule is mended by connecting a
 group's spare diode beside the gate input.
 
+The grid is 16 x 8 points of 114.24 x 112.45 um over the core. 28 points fall in keep-outs, which leaves 100
+groups. The farthest logic cells are the SRAM pin registers in the south rows of the middle band, about 150 um from
+the first row of groups, so the floorplan check allows 160 um. Each group holds 27 cells: the 20 above with six
+``sg13g2_tielo`` and one ``sg13g2_tiehi``, because the library's fanout limit of 8 binds the tie outputs too. The
+spares cost 2,700 cells and 29,212 um2, 4.1% of the standard-cell area, and about 1 mW on the workload (66.59 mW
+in run r23 against 65.61 mW in run r21 of release 1.1), most of it in the 100 spare clock pins and their leaves.
+
 The groups are created after global placement and before the scan chains are stitched, and the detailed placer
 legalizes them with the rest. Gate inputs are tied low, gate outputs are left open, and the gates, buffer, diodes
 and ties are ``dont_touch``. The spare flop is connected when it is created: CLK to ``clk``, SCE to ``scan_en``,

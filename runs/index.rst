@@ -238,3 +238,23 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - 0
      - 38,173
      - r21_r22_release_1_1.rst
+   * - r23 base
+     - 4d59bb4, fresh clone beside the lock, empty ``build/``; sign-off at 654aefe (record run of release 1.2)
+     - base with 100 spare groups: GDS, full sign-off with ``--record``, own checks
+     - +0.179
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 38,173
+     - r23_release_1_2.rst
+   * - r23 metal revision 1
+     - base of r23; ``make mr1`` at 727ba0f, views and sign-off at 2009c33
+     - metal revision 1 on 66 spares: GDS, views, full sign-off with ``--record``, own checks
+     - +0.177
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 38,487
+     - r23_release_1_2.rst

@@ -7,27 +7,59 @@ multiplies two linear taps, two third-order and one fifth-order memory tap, slic
 decisions to the LDPC demapper on the east edge. Kernels for 16 profiles sit in four 64x64 single-port SRAMs and are
 swapped at frame boundaries.
 
-**Release 1.1 is commit cd3e4d1, judged by the release run r22: SIGNOFF PASS veq: 31 passed (with `--release`; frozen, levels and faults not applicable; record passed against r21).** It draws 65.61 mW per instance on
-the sustained workload, against 87.65 mW for release 1.0, with every target of release 1.0 held. The sign-off of
-record is run r21, **SIGNOFF PASS veq: 30 passed**, with every own check passing. Both runs are fresh clones placed beside this
-checkout, so that the locked limits apply, with an empty `build/`; the release note `doc/release.rst` says how each
-was run, including the ECO that both reran after the ECO targets changed. The integration guide is
+**Release 1.2 is in progress: its record run r23 passes on both levels, and its release run has not been run, so release
+1.1 (commit cd3e4d1) stays the latest release.** Release 1.2 gives release 1.1's block 100 spare groups in its base
+layers and makes a first functional change on them in metal alone, metal revision 1 (`ID` reads 0x56455112 and
+`STATUS` bit 13 flags a clipped output), which is the hand-off. In run r23, a fresh clone beside the lock with an
+empty `build/`, the base read **SIGNOFF PASS veq: 29 passed** (66.59 mW) and metal revision 1 **SIGNOFF PASS
+veq_mr1: 31 passed** (66.64 mW, with `frozen` passing on ports, base layers, clock tree, pins, pin order and outline), each with every own
+check passing. The release note `doc/release.rst` says how r23 was run, and the integration guide is
 `doc/integration.rst`.
 
 | Release | Commit | Sign-off of record | Release run | Power on the workload | Worst setup, functional, slow | Worst hold |
 |---|---|---|---|---|---|---|
+| 1.2 base (spare cells) | not released (record r23 at 2009c33) | r23 | not run yet | 66.59 mW | +0.179 ns | +0.054 ns |
+| 1.2 metal revision 1 (hand-off) | not released (record r23 at 2009c33) | r23 | not run yet | 66.64 mW | +0.177 ns | +0.055 ns |
 | 1.1 | cd3e4d1 | r21 | r22 | 65.61 mW | +0.146 ns | +0.055 ns |
 | 1.0 | c382462 | r16 (commit d540dbe) | r17 | 87.65 mW | +0.150 ns | +0.033 ns |
 
-Release 1.0 can be rebuilt from a fresh clone beside this checkout with `git checkout c382462` and
-`make release SIGNOFF_JOBS=14`, whose `release` target of that commit builds the views before sign-off.
+Release 1.1 can be rebuilt from a fresh clone beside this checkout with `git checkout cd3e4d1` and
+`make release SIGNOFF_JOBS=14`, and release 1.0 likewise with `git checkout c382462`. Both commits' `release` targets
+build the views before sign-off.
 
 ![Block by unit](doc/images/units.png)
 
-The picture shows the routed block of run r21 coloured by unit: the four SRAMs along the south and north edges, the
-centre gap between the north pair under the control pins, and the taps filling the middle band.
+The picture shows the routed block of run r21 (release 1.1) coloured by unit: the four SRAMs along the south and
+north edges, the centre gap between the north pair under the control pins, and the taps filling the middle band.
+
+![Spare groups](doc/images/spares.png)
+
+The second picture shows metal revision 1 of run r23 with its 100 spare groups (black) and the 66 spares that the
+change uses (red), near the output stage at the east and the register core in the centre gap.
 
 ## Targets and results
+
+### Release 1.2, run r23
+
+Run r23 is the record run of release 1.2 (flow of commit 4d59bb4; base judged at 654aefe; metal revision 1 built and
+judged at 727ba0f, views and sign-off at 2009c33). Release 1.2 keeps every target and bar of release 1.1. The table gives the figures that the
+spares or the change move; the rest are as release 1.1's below, and `runs/r23_release_1_2.rst` has the full list.
+
+| Target | Specification | Base (r23) | Metal revision 1 (r23) |
+|---|---|---|---|
+| Setup, functional, slow | at least +0.10 ns | +0.179 ns | +0.177 ns |
+| Setup, every mode and corner | no negative slack | func typ +1.853, fast +2.699; shift slow +1.075, typ +3.591, fast +4.985 ns | func typ +1.852, fast +2.699; shift slow +0.709, typ +3.390, fast +4.870 ns |
+| Hold, every mode and corner | at least +0.03 ns | func slow +0.186, typ +0.116, fast +0.054; shift the same ns | func slow +0.189, typ +0.118, fast +0.055; shift the same ns |
+| Power on the workload | at most 70.0 mW | 66.59 mW | 66.64 mW |
+| Clock skew (sign-off) | reported | 0.434 ns | 0.434 ns |
+| Stage slack spread | within 1.8 ns | 0.931 ns | 0.951 ns |
+| Register fanout, electrical, DRC, LVS | at most 16; 0; 0; clean | 0 over; 0; 0; clean | 0 over; 0; 0; clean |
+| Static drop | at most 3% | 0.123% | 0.123% |
+| Spare groups | a group within about 120 um of every logic cell | 100 groups, 2,700 cells, 29,212 um2; farthest logic cell about 150 um (SRAM pin registers) | 66 spares used in 17 groups |
+| Metal-only change | no base-layer cell added, removed or moved | | `frozen` passed: ports, base layers, clock tree, pins, pin order, outline; 0 cells added, 0 moved, 0 resized, 2 counted removed (the two tie cells left with no net, still in the layout), 247 nets rerouted; masks changed Metal1 (Via1 landing pads) to Metal5 and Via1 to Via4 |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS veq: 29 passed` | `SIGNOFF PASS veq_mr1: 31 passed` |
+
+### Release 1.1, run r21
 
 Every figure is from run r21, the sign-off of record of release 1.1 (its sign-off ran at commit dea9a2c, with the
 flow of f05f4cc and the ECO settings of 2dc915f). The block is one level with no partition, so the sign-off's flat
@@ -71,8 +103,17 @@ breakdown by class and unit; the stage table, the clone list and the power break
 (`runs/r21_stage_slack.txt`, `runs/r21_register_fanout.txt`, `runs/r21_power_breakdown.txt`, and release 1.0's
 `runs/r16_power_breakdown.txt`); the hand-off views, of which the abstract and the slow and fast timing models are
 committed in `views/` and compared with a fresh build by sign-off; the integration guide with the feed points of an
-assumed TopMetal2 grid; release 1.0 (runs r16 and r17) and release 1.1 (runs r21 and r22) at 65.61 mW.
-`make ci` runs the function checks beside the flow through global placement.
+assumed TopMetal2 grid; release 1.0 (runs r16 and r17) and release 1.1 (runs r21 and r22) at 65.61 mW. For
+release 1.2: the spare-cell plan in the specification, the interface's `ID` fields and `STATUS.output_clipped`, review
+findings G1 to G5 in `doc/design_review.rst`; 100 spare groups placed after global placement and held by the
+floorplan check (seen failing on nine broken databases); the patches of metal revision 1 under `eco/mr1/` with the
+patched bench (the `clipflag` test), coverage and mutants; the metal-only ECO stage `make mr1`; both levels judged by
+`make signoff`; the base of run r23 signed off with every own check passing (`SIGNOFF PASS veq: 29 passed`) and metal revision 1 of run r23 signed off on 66 spares with every own check passing (`SIGNOFF PASS veq_mr1: 31 passed`).
+`make ci` runs the function checks, the patched bench of metal revision 1, and the flow through global placement.
+
+Open for release 1.2: the release run (one `make release` from a fresh clone of the release commit with
+an empty `build/`), which has not been started, so release 1.2 is not released and release 1.1 stays the latest
+release. The integration guide's measured clock and drop figures are still run r21's.
 
 Open, each a listed weakness rather than a failed check (see also `doc/release.rst`):
 - Mutant survivors 1, 23, 26 (all) and 104 (control) are equivalent. `tests/test_mutant_equivalence.py` checks 1, 23
@@ -105,14 +146,18 @@ module in `$PYTHON_EXE`), the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with p
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model unit tests, case regeneration check, bench, coverage and mutants, beside the flow through global placement with its checks and the early sign-off |
-| `make signoff` | everything from a clean checkout to the ECO's GDS in `build/veq/`, then the views, the full `signoff run` on them and every own check |
+| `make signoff` | everything from a clean checkout to the base's GDS and metal revision 1's in `build/veq/`, then the views of metal revision 1, `signoff run` of both levels (`signoff/veq.toml`, `signoff/veq_mr1.toml`) and every own check on each |
 | `make release` | as `make signoff`, with the release bars (`--release`), which allow nothing open and compare the figures with `runs/signoff.csv`; run r16 took 103 minutes from an empty `build/` to the ECO's GDS, 5 for the views and 36 for sign-off at 14 jobs, and run r21's `make signoff` took 39 minutes once the block was built |
+| `make mr1` | metal revision 1 on the base's final database: applies `eco/mr1/*.patch` to a copy under `build/veq/mr1/`, resynthesizes it, maps `eco/mr1/delta.sv` onto the spares and routes the change |
+| `make bench-mr1` | the patched bench: `signoff run signoff/veq_mr1.toml --only lock,design,bench` |
+| `make signoff-level LEVEL=base` or `LEVEL=mr1` | the sign-off and own checks of one level |
+| `make spares-picture` | the spare groups over metal revision 1, with the spares that it uses |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | `signoff run signoff/veq.toml --only lock,design,bench,coverage,mutants` |
 | `make place`, `make cts`, `make route`, `make finish`, `make eco` | the flow up to each stage; `finish` ends with the GDS of the routed block, `eco` with the GDS after the post-route ECO, whose rounds each read the previous round's extraction |
 | `make check-floorplan` | floorplan, pin, macro and scan targets on the placed database |
-| `make stage-check`, `make reset-check`, `make scan-check`, `make fanout-check`, `make outline-check`, `make power-sources-check`, `make power-breakdown` | the own checks on the final database, netlist or GDS; the stage table, the fanout list and the power breakdown read sign-off's parasitics, and the breakdown also its workload activity |
-| `make views` | hand-off views of the final block (GDS, LEF, Liberty per corner, netlists, SPEF, SDC, pin orders) and their consistency check |
+| `make stage-check`, `make reset-check`, `make scan-check`, `make fanout-check`, `make outline-check`, `make power-sources-check`, `make power-breakdown` | the own checks on the final database, netlist or GDS of `LEVEL=base` (default) or `LEVEL=mr1`; the stage table, the fanout list and the power breakdown read sign-off's parasitics, and the breakdown also its workload activity |
+| `make views` | hand-off views of metal revision 1 (GDS, LEF, Liberty per corner, netlists, SPEF, SDC, pin orders) and their consistency check |
 | `make integration-figures`, `make units-picture` | the measured figures and the unit picture of the integration guide |
 
 A run in another work folder is built with `make eco WORK_HOME=build/NAME` and judged with
@@ -132,5 +177,6 @@ inputs changed in content.
 | `flow/`, `scripts/` | flow settings and scripts, own checks |
 | `pins/` | west and east pin orders (hand-off) |
 | `views/` | committed hand-off views: abstract, slow and fast timing models (generated by `make views`) |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of the base and metal revision 1, their shared settings and the locked limits |
+| `eco/mr1/` | metal revision 1: patches of the RTL, model, bench and design description, the change logic and its connections |
 | `runs/` | run table and run records |
