@@ -352,11 +352,11 @@ at every corner, and every fast arc faster than its slow twin. It fails on a vie
 Measured figures
 ----------------
 
-Figures are from run r21 (the routed block of release 1.1 after the ECO and its sign-off of record, commit dea9a2c),
-except the last row, which is from run r08. The drop comes from sign-off's ``ir`` check with the feed points above. Clock figures take each
+Figures are from run r23 (metal revision 1 of release 1.2, the hand-off, built at commit 727ba0f and signed off at
+2009c33), except the last row, which is from run r08. The drop comes from sign-off's ``ir`` check with the feed points above. Clock figures take each
 register's arrival midway between its early and late arrival, so the 5% derates cancel. Skew is the spread of those
 arrivals over every register of the clock, and the port register offset is the largest distance from the mean of a
-register that launches to an output or captures from an input.
+register that launches to an output or captures from an input. Release 1.1's figures were measured the same way on run r21.
 
 .. list-table::
    :header-rows: 1
@@ -366,81 +366,81 @@ register that launches to an output or captures from an input.
      - Fast, 1.32 V, -40 C
      - Typical, 1.20 V, 25 C
      - Source
-   * - ``clk`` insertion delay, mean of 4,642 registers
-     - 1.814 ns
-     - 0.718 ns
+   * - ``clk`` insertion delay, mean of 4,742 registers
+     - 1.817 ns
+     - 0.722 ns
      -
-     - run r21
+     - run r23
    * - ``clk`` insertion delay, least and most
-     - 1.569, 2.014 ns
-     - 0.613, 0.787 ns
+     - 1.561, 1.995 ns
+     - 0.624, 0.779 ns
      -
-     - run r21
+     - run r23
    * - ``clk`` skew
-     - 0.446 ns
-     - 0.174 ns
+     - 0.434 ns
+     - 0.156 ns
      -
-     - run r21
+     - run r23
    * - ``clk`` port register offset, 415 registers
-     - 0.246 ns
-     - 0.105 ns
+     - 0.168 ns
+     - 0.046 ns
      -
-     - run r21
+     - run r23
    * - ``clk`` at the four SRAM clock pins
-     - 1.664 to 1.771 ns
-     - 0.650 to 0.695 ns
+     - 1.677 to 1.729 ns
+     - 0.676 to 0.692 ns
      -
-     - run r21
+     - run r23
    * - ``cfg_clk`` insertion delay, mean of 79 registers
      - 0.396 ns
      - 0.159 ns
      -
-     - run r21
+     - run r23
    * - ``cfg_clk`` insertion delay, least and most
-     - 0.367, 0.467 ns
-     - 0.149, 0.186 ns
+     - 0.366, 0.462 ns
+     - 0.149, 0.182 ns
      -
-     - run r21
+     - run r23
    * - ``cfg_clk`` skew
-     - 0.100 ns
-     - 0.037 ns
+     - 0.096 ns
+     - 0.032 ns
      -
-     - run r21
+     - run r23
    * - ``cfg_clk`` port register offset, 78 registers
-     - 0.072 ns
-     - 0.027 ns
+     - 0.066 ns
+     - 0.022 ns
      -
-     - run r21
+     - run r23
    * - Power on the workload, one instance
      -
      -
-     - 65.61 mW (54.7 mA)
-     - run r21
+     - 66.64 mW (55.5 mA)
+     - run r23
    * - Power of the clock network, the flip-flops, the logic and the SRAMs
      -
      -
-     - 13.19, 38.80, 13.62, 0.008 mW
-     - run r21
+     - 13.54, 39.37, 13.72, 0.008 mW
+     - run r23
    * - Leakage, within the power above
      -
      -
-     - 0.010 mW
-     - run r21
+     - 0.011 mW
+     - run r23
    * - Static drop on ``VDD``, fed at the 216 crossings
      -
      -
-     - 0.103% (1.23 mV)
-     - run r21
+     - 0.096% (1.16 mV)
+     - run r23
    * - Static drop on ``VSS``, fed at the 216 crossings
      -
      -
-     - 0.108% (1.30 mV)
-     - run r21
+     - 0.123% (1.48 mV)
+     - run r23
    * - Share of the 3% drop left to the top level, ``VDD`` and ``VSS``
      -
      -
-     - 2.897% (34.77 mV), 2.892% (34.70 mV)
-     - run r21
+     - 2.904% (34.84 mV), 2.877% (34.52 mV)
+     - run r23
    * - Static drop fed over every TopMetal1 strap, ``VDD`` and ``VSS``
      -
      -
@@ -451,8 +451,8 @@ To measure them again on a new run, run from the repository:
 
 .. code-block:: text
 
-   make integration-figures
-   make power-sources-check
+   make integration-figures LEVEL=mr1
+   make power-sources-check LEVEL=mr1
    make units-picture
 
 ``make integration-figures`` runs ``scripts/clock_report.tcl`` on the final database with sign-off's parasitics,
@@ -463,14 +463,15 @@ points in the sign-off configuration no longer match the routed DEF. ``make unit
 Checked at block level
 ----------------------
 
-The sign-off of run r21, the sign-off of record of release 1.1, ran every check that applies to a block: the
-testbench on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes
-at the slow, typical and fast corners with extracted parasitics and 5% on-chip variation, port budgets and the clock
-skew at port registers, slew, capacitance and fanout, placement, routing, antennas inside the block, the supply grid,
-static drop, power, DRC, LVS, and the committed views against a fresh build. Every check passed. The project's own scripts
-passed the scan shift through every chain, the four-state reset simulation, register fanout, the per-stage slack
-table, the outline, the absence of TopMetal2 and the feed points, the power breakdown against sign-off's power, and
-``make views`` held the views to each other.
+The sign-offs of run r23, the record run of release 1.2, ran every check that applies to a block, on the base and
+on metal revision 1: the testbench on RTL and netlists (the patched bench on metal revision 1), coverage and
+mutants, equivalence, clock-domain crossings, setup and hold in both modes at the slow, typical and fast corners
+with extracted parasitics and 5% on-chip variation, port budgets and the clock skew at port registers, slew,
+capacitance and fanout, placement, routing, antennas inside the block, the supply grid, static drop, power, DRC, LVS,
+and on metal revision 1 the committed views against a fresh build and the ``frozen`` comparison with the base. Every
+check passed. The project's own scripts passed on both levels the scan shift through every chain, the four-state
+reset simulation, register fanout, the per-stage slack table, the outline, the absence of TopMetal2 and the feed
+points, and the power breakdown against sign-off's power, and ``make views`` held the views to each other.
 CI holds the placed block to the floorplan targets.
 
 Not checked at block level, so left to you:

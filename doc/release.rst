@@ -161,7 +161,7 @@ core chain), the reset check, the outline, the feed points and the power breakdo
 revision 1 passed its 12 runs with the ``clipflag`` test, at 100% line and branch coverage and 90% of mutants (the
 survivors are release 1.1's four). The spare gates are tied in the base, so no test reads them until a change uses
 them. The change logic was checked as a whole by ``equiv`` and ``rtl`` against the patched RTL; no separate proof of
-``eco/mr1/delta.sv`` was run. The integration guide's measured clock and drop figures were not measured again on r23.
+``eco/mr1/delta.sv`` was run.
 
 Open in release 1.2
 ~~~~~~~~~~~~~~~~~~~

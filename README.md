@@ -113,7 +113,7 @@ patched bench (the `clipflag` test), coverage and mutants; the metal-only ECO st
 
 Open for release 1.2: the release run (one `make release` from a fresh clone of the release commit with
 an empty `build/`), which has not been started, so release 1.2 is not released and release 1.1 stays the latest
-release. The integration guide's measured clock and drop figures are still run r21's.
+release.
 
 Open, each a listed weakness rather than a failed check (see also `doc/release.rst`):
 - Mutant survivors 1, 23, 26 (all) and 104 (control) are equivalent. `tests/test_mutant_equivalence.py` checks 1, 23
