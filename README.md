@@ -116,6 +116,16 @@ an empty `build/`), which has not been started, so release 1.2 is not released a
 release.
 
 Open, each a listed weakness rather than a failed check (see also `doc/release.rst`):
+- Release 1.2: the SRAM pin registers in the south rows of the middle band are about 150 um from a spare group,
+  beyond the plan's 120 um (the floorplan check allows 160 um).
+- Release 1.2: antenna repair of a metal change uses spare diodes only, because layer jumps
+  (`repair_antennas -jumper_only`) left 12,086 routing violations on a trial block.
+- Release 1.2: the netlist resynthesized from the patched RTL has 38,487 logic cells against the base's 38,173;
+  it serves only `equiv` and `rtl`. `frozen` counts 2 cells removed, taken to be the two tie cells left with no net,
+  while its base-layer item passes. The change logic `eco/mr1/delta.sv` is proved only as part of the whole by
+  `equiv` and `rtl`.
+- Release 1.2: run r23 judged the two levels with `make signoff-level`, one after the other, rather than one
+  `make signoff`; the release run will be one `make release`.
 - Mutant survivors 1, 23, 26 (all) and 104 (control) are equivalent. `tests/test_mutant_equivalence.py` checks 1, 23
   and 26 exhaustively at the function level, and 104 partly, the rest of its argument being a reading of the RTL.
 - The switch state and the waiting flag take the core reset synchronously, so a reset pulse in test mode with the
