@@ -353,7 +353,8 @@ Measured figures
 ----------------
 
 Figures are from run r23 (metal revision 1 of release 1.2, the hand-off, built at commit 727ba0f and signed off at
-2009c33), except the last row, which is from run r08. The drop comes from sign-off's ``ir`` check with the feed points above. Clock figures take each
+2009c33), except the last row, which is from run r08. The release run r24 (commit fe3ac01) rebuilt metal revision 1
+to the same routed database, byte for byte, so the figures hold for the release. The drop comes from sign-off's ``ir`` check with the feed points above. Clock figures take each
 register's arrival midway between its early and late arrival, so the 5% derates cancel. Skew is the spread of those
 arrivals over every register of the clock, and the port register offset is the largest distance from the mean of a
 register that launches to an output or captures from an input. Release 1.1's figures were measured the same way on run r21.

@@ -8,10 +8,11 @@ Release 1.2 is release 1.1's block with spare cells in its base layers, and on t
 change made in the metal masks alone, metal revision 1, which is the hand-off. The base's RTL, testbench, cases,
 constraints, outline and targets are release 1.1's.
 
-Release 1.2 is not released yet. Its record run r23 built both levels from a fresh clone with an empty ``build/``:
+Release 1.2 is commit fe3ac01. Its record run r23 built both levels from a fresh clone with an empty ``build/``:
 the base read ``SIGNOFF PASS veq: 29 passed`` and metal revision 1 ``SIGNOFF PASS veq_mr1: 31 passed``, each with every
-own check passing, at 66.59 mW and 66.64 mW on the workload. The release run, one ``make release`` from a fresh clone
-of the release commit, has not been started.
+own check passing, at 66.59 mW and 66.64 mW on the workload. Its release run r24, one ``make release SIGNOFF_JOBS=14``
+in a fresh clone of fe3ac01 with an empty ``build/``, read ``SIGNOFF PASS veq: 30 passed`` and ``SIGNOFF PASS
+veq_mr1: 32 passed`` with the release bars, each with every own check passing, and equalled r23 in every figure.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -102,8 +103,8 @@ Figures before and after
 
    * - Figure
      - Release 1.1 (r21)
-     - 1.2 base (r23)
-     - 1.2 metal revision 1 (r23)
+     - 1.2 base (r23, r24)
+     - 1.2 metal revision 1 (r23, r24)
    * - Worst setup, functional, slow (ns)
      - +0.146
      - +0.179
@@ -152,6 +153,13 @@ The record run is r23 (``runs/r23_release_1_2.rst``): a fresh clone of 4d59bb4 b
 727ba0f. Its views were committed (2009c33) and ``make signoff-level LEVEL=mr1 SIGNOFF_ARGS=--record`` judged it. The
 run used the level targets that ``make signoff`` calls, one after the other, not one ``make signoff``.
 
+The release run is r24 (``runs/r24_release_1_2.rst``): ``make release SIGNOFF_JOBS=14`` in a fresh clone of fe3ac01
+beside the locked limits, with an empty ``build/``, run once without a stop or a later commit. It built the base from
+synthesis to the post-route ECO (2 h 23 min at 8 threads), metal revision 1 (23 min) and its views (9 min), then ran
+``make signoff`` with ``--release``: each level's sign-off at 14 jobs and its own checks, 17 and 22 min. It took
+3 h 34 min in all. ``record`` compared both levels with r23's rows of ``runs/signoff.csv`` and ``rebuilt`` the views
+with the committed ones, and both passed. The routed databases of both levels are byte for byte r23's.
+
 Checked and not checked
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -166,7 +174,6 @@ them. The change logic was checked as a whole by ``equiv`` and ``rtl`` against t
 Open in release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-- The release run of release 1.2 has not been run.
 - The farthest logic cells (the SRAM pin registers in the south rows of the middle band) are about 150 um from a
   spare group, beyond the plan's 120 um; the floorplan check allows 160 um.
 - Layer jumps for antenna repair were left out, because ``repair_antennas -jumper_only`` on the incremental routes

@@ -258,3 +258,23 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - 0
      - 38,487
      - r23_release_1_2.rst
+   * - r24 base
+     - fe3ac01, fresh clone beside the lock, empty ``build/`` (release run of release 1.2)
+     - base with 100 spare groups: GDS, full sign-off with ``--release``, own checks, by one ``make release``
+     - +0.179
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 38,173
+     - r24_release_1_2.rst
+   * - r24 metal revision 1
+     - fe3ac01, same run as r24 base
+     - metal revision 1 on 66 spares: GDS, views, full sign-off with ``--release``, own checks
+     - +0.177
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 38,487
+     - r24_release_1_2.rst

@@ -7,25 +7,26 @@ multiplies two linear taps, two third-order and one fifth-order memory tap, slic
 decisions to the LDPC demapper on the east edge. Kernels for 16 profiles sit in four 64x64 single-port SRAMs and are
 swapped at frame boundaries.
 
-**Release 1.2 is in progress: its record run r23 passes on both levels, and its release run has not been run, so release
-1.1 (commit cd3e4d1) stays the latest release.** Release 1.2 gives release 1.1's block 100 spare groups in its base
-layers and makes a first functional change on them in metal alone, metal revision 1 (`ID` reads 0x56455112 and
-`STATUS` bit 13 flags a clipped output), which is the hand-off. In run r23, a fresh clone beside the lock with an
-empty `build/`, the base read **SIGNOFF PASS veq: 29 passed** (66.59 mW) and metal revision 1 **SIGNOFF PASS
-veq_mr1: 31 passed** (66.64 mW, with `frozen` passing on ports, base layers, clock tree, pins, pin order and outline), each with every own
-check passing. The release note `doc/release.rst` says how r23 was run, and the integration guide is
-`doc/integration.rst`.
+**Release 1.2 is commit fe3ac01.** It gives release 1.1's block 100 spare groups in its base layers and makes a
+first functional change on them in metal alone, metal revision 1 (`ID` reads 0x56455112 and `STATUS` bit 13 flags a
+clipped output), which is the hand-off. Its release run r24, one `make release SIGNOFF_JOBS=14` in a fresh clone of
+fe3ac01 beside the lock with an empty `build/`, read **SIGNOFF PASS veq: 30 passed** for the base (66.59 mW) and
+**SIGNOFF PASS veq_mr1: 32 passed** for metal revision 1 (66.64 mW, with `frozen` passing on ports, base layers,
+clock tree, pins, pin order and outline, and `rebuilt` and `record` passing), each with every own check passing, in
+3 h 34 min. Its figures equal those of the record run r23. The release note is `doc/release.rst`, and the integration
+guide is `doc/integration.rst`.
 
 | Release | Commit | Sign-off of record | Release run | Power on the workload | Worst setup, functional, slow | Worst hold |
 |---|---|---|---|---|---|---|
-| 1.2 base (spare cells) | not released (record r23 at 2009c33) | r23 | not run yet | 66.59 mW | +0.179 ns | +0.054 ns |
-| 1.2 metal revision 1 (hand-off) | not released (record r23 at 2009c33) | r23 | not run yet | 66.64 mW | +0.177 ns | +0.055 ns |
+| 1.2 base (spare cells) | fe3ac01 | r23 | r24 | 66.59 mW | +0.179 ns | +0.054 ns |
+| 1.2 metal revision 1 (hand-off) | fe3ac01 | r23 | r24 | 66.64 mW | +0.177 ns | +0.055 ns |
 | 1.1 | cd3e4d1 | r21 | r22 | 65.61 mW | +0.146 ns | +0.055 ns |
 | 1.0 | c382462 | r16 (commit d540dbe) | r17 | 87.65 mW | +0.150 ns | +0.033 ns |
 
-Release 1.1 can be rebuilt from a fresh clone beside this checkout with `git checkout cd3e4d1` and
-`make release SIGNOFF_JOBS=14`, and release 1.0 likewise with `git checkout c382462`. Both commits' `release` targets
-build the views before sign-off.
+Release 1.2 is rebuilt and judged from a fresh clone beside this checkout, with an empty `build/`, by
+`git checkout fe3ac01` and `make release SIGNOFF_JOBS=14`. Release 1.1 is rebuilt the same way with
+`git checkout cd3e4d1`, and release 1.0 with `git checkout c382462`. All three commits' `release` targets build the
+views before sign-off.
 
 ![Block by unit](doc/images/units.png)
 
@@ -39,13 +40,15 @@ change uses (red), near the output stage at the east and the register core in th
 
 ## Targets and results
 
-### Release 1.2, run r23
+### Release 1.2, runs r23 and r24
 
 Run r23 is the record run of release 1.2 (flow of commit 4d59bb4; base judged at 654aefe; metal revision 1 built and
-judged at 727ba0f, views and sign-off at 2009c33). Release 1.2 keeps every target and bar of release 1.1. The table gives the figures that the
-spares or the change move; the rest are as release 1.1's below, and `runs/r23_release_1_2.rst` has the full list.
+judged at 727ba0f, views and sign-off at 2009c33), and run r24 its release run (one `make release` at fe3ac01). Every
+figure below was read in both runs and is the same in each (`runs/r24_release_1_2.rst`). Release 1.2 keeps every
+target and bar of release 1.1. The table gives the figures that the spares or the change move; the rest are as
+release 1.1's below, and `runs/r23_release_1_2.rst` has the full list.
 
-| Target | Specification | Base (r23) | Metal revision 1 (r23) |
+| Target | Specification | Base (r23, r24) | Metal revision 1 (r23, r24) |
 |---|---|---|---|
 | Setup, functional, slow | at least +0.10 ns | +0.179 ns | +0.177 ns |
 | Setup, every mode and corner | no negative slack | func typ +1.853, fast +2.699; shift slow +1.075, typ +3.591, fast +4.985 ns | func typ +1.852, fast +2.699; shift slow +0.709, typ +3.390, fast +4.870 ns |
@@ -57,7 +60,7 @@ spares or the change move; the rest are as release 1.1's below, and `runs/r23_re
 | Static drop | at most 3% | 0.123% | 0.123% |
 | Spare groups | a group within about 120 um of every logic cell | 100 groups, 2,700 cells, 29,212 um2; farthest logic cell about 150 um (SRAM pin registers) | 66 spares used in 17 groups |
 | Metal-only change | no base-layer cell added, removed or moved | | `frozen` passed: ports, base layers, clock tree, pins, pin order, outline; 0 cells added, 0 moved, 0 resized, 2 counted removed (the two tie cells left with no net, still in the layout), 247 nets rerouted; masks changed Metal1 (Via1 landing pads) to Metal5 and Via1 to Via4 |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS veq: 29 passed` | `SIGNOFF PASS veq_mr1: 31 passed` |
+| Sign-off | SIGNOFF PASS | r23 with `--record`: `SIGNOFF PASS veq: 29 passed`; r24 with `--release`: `SIGNOFF PASS veq: 30 passed` | r23: `SIGNOFF PASS veq_mr1: 31 passed`; r24: `SIGNOFF PASS veq_mr1: 32 passed` |
 
 ### Release 1.1, run r21
 
@@ -108,12 +111,10 @@ release 1.2: the spare-cell plan in the specification, the interface's `ID` fiel
 findings G1 to G5 in `doc/design_review.rst`; 100 spare groups placed after global placement and held by the
 floorplan check (seen failing on nine broken databases); the patches of metal revision 1 under `eco/mr1/` with the
 patched bench (the `clipflag` test), coverage and mutants; the metal-only ECO stage `make mr1`; both levels judged by
-`make signoff`; the base of run r23 signed off with every own check passing (`SIGNOFF PASS veq: 29 passed`) and metal revision 1 of run r23 signed off on 66 spares with every own check passing (`SIGNOFF PASS veq_mr1: 31 passed`).
+`make signoff`; the record run r23 (`SIGNOFF PASS veq: 29 passed`, `SIGNOFF PASS veq_mr1: 31 passed`, both with
+`--record`); and the release run r24, one `make release` at fe3ac01 from an empty `build/` (`SIGNOFF PASS veq: 30
+passed`, `SIGNOFF PASS veq_mr1: 32 passed`, both with `--release`), each level with every own check passing.
 `make ci` runs the function checks, the patched bench of metal revision 1, and the flow through global placement.
-
-Open for release 1.2: the release run (one `make release` from a fresh clone of the release commit with
-an empty `build/`), which has not been started, so release 1.2 is not released and release 1.1 stays the latest
-release.
 
 Open, each a listed weakness rather than a failed check (see also `doc/release.rst`):
 - Release 1.2: the SRAM pin registers in the south rows of the middle band are about 150 um from a spare group,
@@ -124,8 +125,6 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
   it serves only `equiv` and `rtl`. `frozen` counts 2 cells removed, taken to be the two tie cells left with no net,
   while its base-layer item passes. The change logic `eco/mr1/delta.sv` is proved only as part of the whole by
   `equiv` and `rtl`.
-- Release 1.2: run r23 judged the two levels with `make signoff-level`, one after the other, rather than one
-  `make signoff`; the release run will be one `make release`.
 - Mutant survivors 1, 23, 26 (all) and 104 (control) are equivalent. `tests/test_mutant_equivalence.py` checks 1, 23
   and 26 exhaustively at the function level, and 104 partly, the rest of its argument being a reading of the RTL.
 - The switch state and the waiting flag take the core reset synchronously, so a reset pulse in test mode with the
@@ -141,8 +140,8 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
 - `clock_tree_synthesis -delay_buffer_derate` is dropped without a message by the command's own Tcl (it tests
   `[info exists info exists keys(...)]`), and `set_cts_config -delay_buffer_derate` changed nothing in the trials of
   `runs/r18_clock_tree_trials.rst`.
-- Sign-off's `rtl` check rests 23 of 16,012 compare points on 20,000 random cycles rather than a proof (run r21;
-  17 in run r16).
+- Sign-off's `rtl` check rests some compare points on 20,000 random cycles rather than a proof: 15 of 16,012 on
+  the base and 12 of 16,015 on metal revision 1 in runs r23 and r24 (23 in run r21, 17 in run r16).
 - Not checked at block level: timing across the boundary and flat timing of the modem, capture in test mode and
   ATPG, the top level's own grid, dynamic drop and current density, metal density, antennas on nets that cross the
   block edge. The SRAMs are the kit's black boxes to DRC and LVS.
@@ -157,7 +156,7 @@ module in `$PYTHON_EXE`), the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with p
 |---|---|
 | `make ci` | the test command: model unit tests, case regeneration check, bench, coverage and mutants, beside the flow through global placement with its checks and the early sign-off |
 | `make signoff` | everything from a clean checkout to the base's GDS and metal revision 1's in `build/veq/`, then the views of metal revision 1, `signoff run` of both levels (`signoff/veq.toml`, `signoff/veq_mr1.toml`) and every own check on each |
-| `make release` | as `make signoff`, with the release bars (`--release`), which allow nothing open and compare the figures with `runs/signoff.csv`; run r16 took 103 minutes from an empty `build/` to the ECO's GDS, 5 for the views and 36 for sign-off at 14 jobs, and run r21's `make signoff` took 39 minutes once the block was built |
+| `make release` | as `make signoff`, with the release bars (`--release`), which allow nothing open and compare the figures with `runs/signoff.csv`; run r24 (release 1.2) took 3 h 34 min from an empty `build/`: 2 h 23 min to the base's GDS at 8 threads, 23 min for metal revision 1, 9 for the views, and 17 and 22 min for each level's sign-off at 14 jobs with its own checks |
 | `make mr1` | metal revision 1 on the base's final database: applies `eco/mr1/*.patch` to a copy under `build/veq/mr1/`, resynthesizes it, maps `eco/mr1/delta.sv` onto the spares and routes the change |
 | `make bench-mr1` | the patched bench: `signoff run signoff/veq_mr1.toml --only lock,design,bench` |
 | `make signoff-level LEVEL=base` or `LEVEL=mr1` | the sign-off and own checks of one level |
