@@ -162,24 +162,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-include flow/mr1.mk
-
-# The own checks judge one level at a time: the base (the eco variant) or metal revision 1
-LEVEL ?= base
-ifeq ($(LEVEL),mr1)
-LEVEL_RESULTS = $(MR1_RESULTS)
-LEVEL_CONFIG = signoff/veq_mr1.toml
-LEVEL_SIGNOFF = build/signoff/mr1
-LEVEL_DEFINES =
-else ifeq ($(LEVEL),base)
+# The own checks judge the block after the ECO (the eco variant)
 LEVEL_RESULTS = $(ECO_RESULTS)
 LEVEL_CONFIG = signoff/veq.toml
 LEVEL_SIGNOFF = build/signoff/full
 LEVEL_DEFINES = -D routed=eco
-else
-$(error LEVEL is base or mr1, not $(LEVEL))
-endif
-LEVEL_REPORTS = $(WORK_HOME)/reports/$(LEVEL)
+LEVEL_REPORTS = $(WORK_HOME)/reports/base
 
 # Sign-off's slow-corner views and parasitics of the signed-off block
 SIGNOFF_OUT ?= $(LEVEL_SIGNOFF)
@@ -216,25 +204,17 @@ power-breakdown:
 	  POWER_REPORT=$(POWER_REPORT) \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/power_breakdown.tcl
 
-# Sign-off of one level, then its own checks, failing at the end if any failed
-.PHONY: signoff-level
-signoff-level:
-	@status=0; \
-	echo "== sign-off of $(LEVEL) with $(LEVEL_CONFIG)"; \
-	signoff run $(LEVEL_CONFIG) -D work=$(WORK_HOME) $(LEVEL_DEFINES) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  echo "== $$check on $(LEVEL)"; \
-	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $$check || { echo "FAILED $$check on $(LEVEL)"; status=1; }; \
-	done; \
-	exit $$status
-
-# Judge the base and metal revision 1. The hand-off views are metal revision 1's and are built first, because its
-# rebuilt check compares them with the committed ones.
-signoff: eco mr1
+# Sign-off of the block, then its own checks, failing at the end if any failed. The hand-off views are built
+# first, because the rebuilt check compares them with the committed ones.
+signoff: eco
 	$(MAKE) --no-print-directory views
 	@status=0; \
-	$(MAKE) --no-print-directory LEVEL=base signoff-level || status=1; \
-	$(MAKE) --no-print-directory LEVEL=mr1 signoff-level || status=1; \
+	echo "== sign-off with $(LEVEL_CONFIG)"; \
+	signoff run $(LEVEL_CONFIG) -D work=$(WORK_HOME) $(LEVEL_DEFINES) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 
@@ -242,7 +222,7 @@ signoff: eco mr1
 # The release compares its figures with runs/signoff.csv, so the record is written first, by make signoff
 # SIGNOFF_ARGS=--record in a run of its own, and committed. Sign-off refuses --record together with --release.
 .PHONY: release
-release: eco mr1
+release: eco
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release"
 
 # Figures of the integration guide: clock insertion delay and skew at the slow and fast corners with sign-off's
@@ -270,16 +250,16 @@ power-sources:
 	@$(PYTHON_EXE) scripts/power_sources.py $(POWER_DEF)
 
 power-sources-check:
-	$(PYTHON_EXE) scripts/power_sources.py $(POWER_DEF) --check signoff/veq.common.toml
+	$(PYTHON_EXE) scripts/power_sources.py $(POWER_DEF) --check signoff/veq.toml
 
 # Picture of the final block with its units coloured, for the integration guide
 units-picture:
 	$(PYTHON_EXE) scripts/unit_picture.py $(ECO_RESULTS)/6_final.odb doc/images/units.png
 
-# Picture of the spare groups over the units of metal revision 1, with the spares that it uses marked
+# Picture of the spare groups over the units of the final block
 .PHONY: spares-picture
 spares-picture:
-	$(PYTHON_EXE) scripts/spares_picture.py $(MR1_RESULTS)/6_final.odb doc/images/spares.png $(MR1_RESULTS)/mr1_spares_used.txt
+	$(PYTHON_EXE) scripts/spares_picture.py $(ECO_RESULTS)/6_final.odb doc/images/spares.png
 
 # Floorplan and scan targets on a placed database
 CHECK_ODB ?= $(RESULTS)/3_place.odb
@@ -305,12 +285,6 @@ model-test:
 
 bench:
 	signoff run signoff/veq.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
-
-# Bench of metal revision 1 on the patched sources, which fails if the patch no longer applies
-MR1_BENCH_CHECKS ?= lock,design,bench
-.PHONY: bench-mr1
-bench-mr1: mr1-sources
-	signoff run signoff/veq_mr1.toml --only $(MR1_BENCH_CHECKS) --out build/signoff/mr1_bench -j 4
 
 # Constraints and taps of the placed database, before routing
 early: $(RESULTS)/3_3_place_gp.odb
@@ -347,11 +321,11 @@ SIM_DIR ?= $(WORK_HOME)/sim
 .PHONY: reset-check scan-check
 reset-check: NETLIST ?= $(LEVEL_RESULTS)/6_final.v
 reset-check:
-	scripts/reset_check.sh $(NETLIST) $(SIM_DIR)/$(LEVEL)/reset_check
+	scripts/reset_check.sh $(NETLIST) $(SIM_DIR)/reset_check
 
 scan-check: NETLIST ?= $(LEVEL_RESULTS)/6_final.v
 scan-check:
-	python3 scripts/scan_check.py $(NETLIST) $(SIM_DIR)/$(LEVEL)/scan_check
+	python3 scripts/scan_check.py $(NETLIST) $(SIM_DIR)/scan_check
 
 # Everything that CI runs
 # Run the function checks beside the flow through global placement, which share no files
@@ -360,7 +334,6 @@ ci-function:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory bench-mr1
 
 ci-layout: ci-place
 	$(MAKE) --no-print-directory early

@@ -1,13 +1,13 @@
-# Hand-off views of metal revision 1
+# Hand-off views of the block after the ECO
 
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= build/veq
-MR1_RESULTS ?= $(WORK_HOME)/results/ihp-sg13g2/veq/mr1
+ECO_RESULTS ?= $(WORK_HOME)/results/ihp-sg13g2/veq/eco
 
 VIEWS_DIR ?= $(WORK_HOME)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
-VIEWS_ODB ?= $(MR1_RESULTS)/6_final.odb
-VIEWS_GDS ?= $(MR1_RESULTS)/6_final.gds
+VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(ECO_RESULTS)/6_final.gds
 VIEWS_SIGNOFF ?= $(VIEWS_WORK)/signoff
 VIEWS_JOBS ?= 4
 VIEWS_THREADS ?= 1
@@ -38,8 +38,8 @@ check-views:
 
 # Extract the parasitics and read each mode's constraints by a sign-off run limited to its parasitics check. The
 # views are then ready before the whole sign-off run, whose rebuilt check compares them with the committed ones.
-$(VIEWS_SIGNOFF)/report.json: $(VIEWS_ODB) signoff/veq_mr1.toml constraints/veq.sdc
-	signoff run signoff/veq_mr1.toml -D work=$(WORK_HOME) --only parasitics --out $(VIEWS_SIGNOFF) -j $(VIEWS_JOBS)
+$(VIEWS_SIGNOFF)/report.json: $(VIEWS_ODB) signoff/veq.toml constraints/veq.sdc
+	signoff run signoff/veq.toml -D work=$(WORK_HOME) -D routed=eco --only parasitics --out $(VIEWS_SIGNOFF) -j $(VIEWS_JOBS)
 
 # Refuse parasitics that sign-off extracted from another database, and key the views to the database's content
 $(VIEWS_WORK)/parasitics.ok: $(VIEWS_SIGNOFF)/report.json views-force

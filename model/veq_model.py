@@ -1,6 +1,7 @@
 # Oloron-VEQ reference model
 
 LINEAR_TAPS = 2
+REVISION = 1
 NOTICE = 16
 SLOTS = 512
 
@@ -9,6 +10,9 @@ ADDRESS_CTRL = 0x01
 ADDRESS_STATUS = 0x02
 ADDRESS_BANK_ADDR = 0x03
 ADDRESS_BANK_DATA = 0x04
+
+IDENTIFIER = 0x564551
+OUTPUT_RAILS = (-2048, 2047)
 
 # Levels per sign and corner size by constellation code
 CONSTELLATIONS = {
@@ -297,6 +301,8 @@ class VeqModel:
         self.start_profile = 0
         self.short_notice = 0
         self.bank_error = 0
+        self.output_clipped = 0
+        self.clip_edges = set()
         self.bank_address = 0
         self.switch = SwitchControl()
         self.kernel_valid = False
@@ -310,9 +316,14 @@ class VeqModel:
         self.pipeline = {}
         self.update_edge = None
 
-    # One clk cycle of the west pins
-    def cycle(self, valid, frame_start=0, switch=0, profile=0, xi=0, xq=0, bist_en=0):
+    # One clk cycle of the west pins, with a STATUS write performed by the edge that ends it
+    def cycle(self, valid, frame_start=0, switch=0, profile=0, xi=0, xq=0, bist_en=0, status_write=None):
         now = self.now
+
+        # Sticky switch bits clear first, so that a set in this cycle wins
+        if status_write is not None:
+            self.clear_sticky(status_write & 3)
+
         entering = self.pipeline.get(now - 3)
         landing = self.pipeline.pop(now - 10, None)
         swap = entering is not None and entering.flagged
@@ -342,6 +353,13 @@ class VeqModel:
         if bist_en:
             self.kernel_valid = False
         self.bist_en = bist_en
+
+        # Clipped output on the east port at this edge wins over a clear
+        if now in self.clip_edges:
+            self.clip_edges.discard(now)
+            self.output_clipped = 1
+        elif status_write is not None and status_write >> 13 & 1:
+            self.output_clipped = 0
         self.now += 1
 
     def idle(self, count):
@@ -439,6 +457,10 @@ class VeqModel:
             output.dec_i = dec_i
             output.dec_q = dec_q
             output.profile = symbol.profile
+
+            # Output registers take the symbol six edges after S4
+            if yi in OUTPUT_RAILS or yq in OUTPUT_RAILS:
+                self.clip_edges.add(self.now + 6)
         self.outputs.append(output)
 
     # Register port, applied once the pipeline has drained
@@ -454,7 +476,8 @@ class VeqModel:
     def status(self):
         return (self.short_notice | self.bank_error << 1 | int(self.kernel_valid) << 2
                 | int(self.switch.pending) << 3 | self.switch.committed << 4 | self.switch.pending_target << 8
-                | int(self.switch.waiting is not None) << 12 | (self.switch.waiting or 0) << 16)
+                | int(self.switch.waiting is not None) << 12 | self.output_clipped << 13
+                | (self.switch.waiting or 0) << 16)
 
     def write(self, address, data):
         self.drain()
@@ -473,10 +496,7 @@ class VeqModel:
             self.adapt_en = (data >> 1) & 1
             self.start_profile = start_profile
         elif address == ADDRESS_STATUS:
-            if data & 1:
-                self.short_notice = 0
-            if data & 2:
-                self.bank_error = 0
+            self.clear_sticky(data)
         elif address == ADDRESS_BANK_ADDR:
             self.bank_address = data & (SLOTS - 1)
         elif address == ADDRESS_BANK_DATA:
@@ -486,10 +506,18 @@ class VeqModel:
                 self.bank_error = 1
             self.bank_address = (self.bank_address + 1) % SLOTS
 
+    def clear_sticky(self, data):
+        if data & 1:
+            self.short_notice = 0
+        if data & 2:
+            self.bank_error = 0
+        if data >> 13 & 1:
+            self.output_clipped = 0
+
     def read(self, address):
         self.drain()
         if address == ADDRESS_ID:
-            return 0x56455100 + self.linear_taps
+            return IDENTIFIER << 8 | REVISION << 4 | self.linear_taps
         if address == ADDRESS_CTRL:
             return self.bypass | self.adapt_en << 1 | self.start_profile << 4
         if address == ADDRESS_STATUS:

@@ -74,6 +74,8 @@ module veq #(
   logic                 bypass_set;
   logic                 bypass_clear;
   logic                 short_notice_clear;
+  logic                 output_clipped;
+  logic                 output_clipped_clear;
   logic                 bank_request;
   logic                 bank_write;
   logic [8:0]           bank_address;
@@ -197,6 +199,8 @@ module veq #(
     .flag_waiting       (flag_waiting),
     .waiting_profile    (waiting_profile),
     .short_notice_clear (short_notice_clear),
+    .output_clipped     (output_clipped),
+    .output_clipped_clear (output_clipped_clear),
     .ctrl_bypass        (ctrl_bypass),
     .adapt_enable       (adapt_enable),
     .start_profile      (start_profile),
@@ -353,7 +357,9 @@ module veq #(
     .out_q            (out_q),
     .out_dec_i        (out_dec_i),
     .out_dec_q        (out_dec_q),
-    .out_profile      (out_profile)
+    .out_profile      (out_profile),
+    .output_clipped_clear (output_clipped_clear),
+    .output_clipped   (output_clipped)
   );
 
   // Chains are stitched in the back end

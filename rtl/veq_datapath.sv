@@ -28,7 +28,9 @@ module veq_datapath #(
   output logic [11:0]        out_q,
   output logic [4:0]         out_dec_i,
   output logic [4:0]         out_dec_q,
-  output logic [3:0]         out_profile
+  output logic [3:0]         out_profile,
+  input  logic               output_clipped_clear,
+  output logic               output_clipped
 );
 
   localparam int SWAP_CLONES = TAPS;
@@ -310,7 +312,9 @@ module veq_datapath #(
     .out_q           (out_q),
     .out_dec_i       (out_dec_i),
     .out_dec_q       (out_dec_q),
-    .out_profile     (out_profile)
+    .out_profile     (out_profile),
+    .output_clipped_clear (output_clipped_clear),
+    .output_clipped  (output_clipped)
   );
 
 endmodule

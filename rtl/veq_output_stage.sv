@@ -21,7 +21,9 @@ module veq_output_stage (
   output logic [11:0] out_q,
   output logic [4:0]  out_dec_i,
   output logic [4:0]  out_dec_q,
-  output logic [3:0]  out_profile
+  output logic [3:0]  out_profile,
+  input  logic        output_clipped_clear,
+  output logic        output_clipped
 );
 
   logic        clk_s8;
@@ -32,6 +34,10 @@ module veq_output_stage (
   logic [11:0] y_q_s9;
   logic [1:0]  sample_valid_s9;
   logic        equalized;
+  logic [11:0] out_i_next;
+  logic [11:0] out_q_next;
+  logic        clipped;
+  logic        output_clipped_q;
 
   veq_clock_gate u_gate_s8 (
     .clk         (clk),
@@ -73,6 +79,12 @@ module veq_output_stage (
   // Mask the decisions and the profile outside equalized symbols
   assign equalized = valid_s9 & ~bypass_s9[4];
 
+  // Choose each sample half
+  assign out_i_next[5:0] = (bypass_s9[0] ? bypass_i_s9[5:0] : y_i_s9[5:0]) & {6{sample_valid_s9[0]}};
+  assign out_i_next[11:6] = (bypass_s9[1] ? bypass_i_s9[11:6] : y_i_s9[11:6]) & {6{sample_valid_s9[0]}};
+  assign out_q_next[5:0] = (bypass_s9[2] ? bypass_q_s9[5:0] : y_q_s9[5:0]) & {6{sample_valid_s9[1]}};
+  assign out_q_next[11:6] = (bypass_s9[3] ? bypass_q_s9[11:6] : y_q_s9[11:6]) & {6{sample_valid_s9[1]}};
+
   // Drive the east pins from the decisions and the chosen sample, with zero in an empty cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,14 +98,29 @@ module veq_output_stage (
     end else begin
       out_valid <= valid_s9;
       out_frame_start <= valid_s9 & frame_start_s9;
-      out_i[5:0] <= (bypass_s9[0] ? bypass_i_s9[5:0] : y_i_s9[5:0]) & {6{sample_valid_s9[0]}};
-      out_i[11:6] <= (bypass_s9[1] ? bypass_i_s9[11:6] : y_i_s9[11:6]) & {6{sample_valid_s9[0]}};
-      out_q[5:0] <= (bypass_s9[2] ? bypass_q_s9[5:0] : y_q_s9[5:0]) & {6{sample_valid_s9[1]}};
-      out_q[11:6] <= (bypass_s9[3] ? bypass_q_s9[11:6] : y_q_s9[11:6]) & {6{sample_valid_s9[1]}};
+      out_i <= out_i_next;
+      out_q <= out_q_next;
       out_dec_i <= decision_i & {5{equalized}};
       out_dec_q <= decision_q & {5{equalized}};
       out_profile <= profile & {4{equalized}};
     end
   end
+
+  // Flag an equalized symbol at either rail
+  assign clipped = equalized & (out_i_next == 12'h800 | out_i_next == 12'h7FF
+                                | out_q_next == 12'h800 | out_q_next == 12'h7FF);
+
+  // Record a clipped output, a set in the same cycle wins over a clear
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_clipped_q <= 1'b0;
+    end else if (clipped) begin
+      output_clipped_q <= 1'b1;
+    end else if (output_clipped_clear) begin
+      output_clipped_q <= 1'b0;
+    end
+  end
+
+  assign output_clipped = output_clipped_q;
 
 endmodule

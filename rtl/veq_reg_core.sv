@@ -24,6 +24,9 @@ module veq_reg_core #(
   input  logic        flag_waiting,
   input  logic [3:0]  waiting_profile,
   output logic        short_notice_clear,
+  // output status
+  input  logic        output_clipped,
+  output logic        output_clipped_clear,
   // control
   output logic        ctrl_bypass,
   output logic        adapt_enable,
@@ -39,7 +42,7 @@ module veq_reg_core #(
   input  logic [31:0] bank_rdata
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h5645_5100 + LINEAR_TAPS;
+  localparam logic [31:0] IDENTIFIER = 32'h5645_5110 + LINEAR_TAPS;
 
   localparam logic [7:0] ADDRESS_ID        = 8'h00;
   localparam logic [7:0] ADDRESS_CTRL      = 8'h01;
@@ -113,7 +116,7 @@ module veq_reg_core #(
       end else if (select_ctrl) begin
         read_value = {24'd0, start_profile_q, 2'd0, adapt_q, bypass_q};
       end else if (select_status) begin
-        read_value = {12'd0, waiting_profile, 3'd0, flag_waiting, switch_pending ? pending_target : 4'd0,
+        read_value = {12'd0, waiting_profile, 2'd0, output_clipped, flag_waiting, switch_pending ? pending_target : 4'd0,
                       committed_profile, switch_pending, kernel_valid, bank_error_q, short_notice};
       end else if (select_bank_addr) begin
         read_value = {23'd0, bank_pointer_q};
@@ -197,6 +200,7 @@ module veq_reg_core #(
   end
 
   assign short_notice_clear = write_status & request_wdata[0];
+  assign output_clipped_clear = write_status & request_wdata[13];
 
   assign core_ack      = ack_q;
   assign core_rdata    = rdata_q;

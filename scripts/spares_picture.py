@@ -32,7 +32,7 @@ def fail(message):
 
 
 def read_used(path):
-    """Instance names of the spares that metal revision 1 uses, one a line."""
+    """Instance names of the spares that a metal change uses, one a line."""
     if not os.access(path, os.R_OK):
         fail(f"{path} cannot be read")
     names = []
@@ -57,7 +57,7 @@ def main():
     parser = argparse.ArgumentParser(description="Draw the spare groups over the unit picture of the block")
     parser.add_argument("odb")
     parser.add_argument("png")
-    parser.add_argument("used", nargs="?", help="spare instances that metal revision 1 uses, one a line")
+    parser.add_argument("used", nargs="?", help="spare instances that a metal change uses, one a line")
     parser.add_argument("--title", default="", help="caption under the block, for example the run")
     arguments = parser.parse_args()
     start = time.time()
@@ -96,7 +96,7 @@ def main():
     used_unit = group_unit + 1
     unit_picture.UNITS = unit_picture.UNITS + [("Spare group", GROUP_COLOUR, [], [])]
     if arguments.used:
-        unit_picture.UNITS.append(("Spare used by metal revision 1", USED_COLOUR, [], []))
+        unit_picture.UNITS.append(("Spare used by a metal change", USED_COLOUR, [], []))
     markers = []
     for group, cells in sorted(groups.items()):
         centre = kdb.DPoint(sum(cell.box.center().x for cell in cells) / len(cells),

@@ -364,8 +364,8 @@ def test_swap_drops_late_updates():
 
 def test_registers():
     model = VeqModel()
-    assert model.read(0x00) == 0x56455102
-    assert VeqModel(linear_taps=3).read(0x00) == 0x56455103
+    assert model.read(0x00) == 0x56455112
+    assert VeqModel(linear_taps=3).read(0x00) == 0x56455113
     assert model.read(CTRL) == 1
     assert model.read(STATUS) == 0
 
@@ -388,3 +388,107 @@ def test_registers():
     model.write(STATUS, 0x02)
     assert model.read(STATUS) == 0x08
     assert model.read(0x05) == 0
+
+
+# Tap 0 at 2047 and tap 1 at 64: out_i = sat(rnd(rnd(x[n] * 8188, 8) + x[n-1], 3), 12), and out_q alike
+CLIP_KERNEL = [(32752, 0), (1024, 0), (0, 0), (0, 0), (0, 0)]
+CLIP_PROFILE = 9
+
+
+def clip_model():
+    """Model equalizing with CLIP_KERNEL from a forced reload, adaptation off, outputs quiet so far."""
+    model = VeqModel()
+    load(model, CLIP_PROFILE, CLIP_KERNEL, [0x1000, 0, 0, 0])
+    model.write(CTRL, CLIP_PROFILE << 4)
+    for n in range(20):
+        model.cycle(1, int(n == 16), 0, 0, 10, -10, 0)
+    assert model.read(STATUS) == CLIP_PROFILE << 4 | 0x4
+    return model
+
+
+def send(model, samples):
+    first = len(model.outputs)
+    for xi, xq in samples:
+        model.cycle(1, 0, 0, 0, xi, xq, 0)
+    model.drain()
+    return [(output.out_i, output.out_q) for output in model.outputs[first:]]
+
+
+def clipped(model):
+    return model.read(STATUS) >> 13 & 1
+
+
+def test_output_clipped_rails():
+    model = clip_model()
+
+    # Lead sample, then the sample that meets the rail: 16344 + 24 and -16376 + 0 stop one short of each rail
+    assert send(model, [(24, 0), (511, -512)])[1] == (2046, -2047)
+    assert send(model, [(0, 24), (-512, 511)])[1] == (-2047, 2046)
+    assert clipped(model) == 0
+
+    # Each rail on each axis and on both, exactly and saturated
+    for lead, shot, seen in (((30, 0), (511, 0), (2047, 0)),
+                             ((200, 0), (511, 0), (2047, 0)),
+                             ((-8, 0), (-512, 0), (-2048, 0)),
+                             ((-200, 0), (-512, 0), (-2048, 0)),
+                             ((0, 30), (0, 511), (0, 2047)),
+                             ((0, -8), (0, -512), (0, -2048)),
+                             ((30, -8), (511, -512), (2047, -2048)),
+                             ((-8, 30), (-512, 511), (-2048, 2047))):
+        assert send(model, [lead, shot, (0, 0)])[1] == seen
+        assert clipped(model) == 1
+
+        # Only a write of 1 to bit 13 clears it
+        model.write(STATUS, 0xFFFFDFFF)
+        assert clipped(model) == 1
+        model.write(STATUS, 1 << 13)
+        assert model.read(STATUS) == CLIP_PROFILE << 4 | 0x4
+
+
+def test_output_clipped_not_in_bypass():
+    # In bypass the same samples come out doubled and leave the bit as it was
+    model = clip_model()
+    model.write(CTRL, CLIP_PROFILE << 4 | 1)
+    assert send(model, [(511, -512), (511, -512)]) == [(1022, -1024), (1022, -1024)]
+    assert clipped(model) == 0
+
+    # Symbols before the flagged symbol of the forced reload are bypassed too
+    model.write(CTRL, CLIP_PROFILE << 4)
+    send(model, [(-200, 200), (-512, 511)] * 8)
+    assert model.read(STATUS) == CLIP_PROFILE << 8 | CLIP_PROFILE << 4 | 0x8
+    model.cycle(1, 1, 0, 0, 0, 0, 0)
+    send(model, [(30, 30), (20, 20)] * 4)
+    assert model.read(STATUS) == CLIP_PROFILE << 4 | 0x4
+
+    # Bit kept through bypass
+    send(model, [(0, 0)] * 12)
+    send(model, [(200, 0), (511, 0)])
+    assert clipped(model) == 1
+    model.write(CTRL, CLIP_PROFILE << 4 | 1)
+    send(model, [(-200, 200), (-512, 511)])
+    assert clipped(model) == 1
+
+
+def test_output_clipped_same_edge():
+    # The symbol of cycle t reaches the east port at the edge that ends cycle t + 9
+    for write_cycle, kept in ((-1, 1), (0, 1), (1, 0), (2, 0)):
+        model = clip_model()
+        send(model, [(200, 0), (511, 0)])
+        model.cycle(1, 0, 0, 0, 30, 0, 0)
+        assert clipped(model) == 1
+        model.cycle(1, 0, 0, 0, 200, 0, 0)
+        shot = model.now
+        model.cycle(1, 0, 0, 0, 511, 0, 0)
+        while model.now <= shot + 9 + write_cycle:
+            last = model.now == shot + 9 + write_cycle
+            model.cycle(0, status_write=1 << 13 if last else None)
+        assert clipped(model) == kept
+
+    # A set in the same cycle also wins for short_notice, and a core reset clears both
+    model = clip_model()
+    send(model, [(200, 0), (511, 0)])
+    model.cycle(1, 0, 1, 3, 0, 0, 0)
+    model.cycle(1, 1, 0, 0, 0, 0, 0, status_write=0x1)
+    assert model.read(STATUS) & 0x2001 == 0x2001
+    model.reset()
+    assert model.read(STATUS) == 0
