@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.2727,
-      "target_ns": 7.2727
+      "period_ns": 6.6667,
+      "target_ns": 6.6667
     },
     {
       "port": "cfg_clk",

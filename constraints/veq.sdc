@@ -13,8 +13,10 @@ if {$mode ni {func shift}} {
 }
 set free_scan_enable [expr {[info exists ::env(VEQ_FREE_SCAN_ENABLE)] && $::env(VEQ_FREE_SCAN_ENABLE)}]
 
-# Periods
-set clk_period 7.2727
+# Periods. The core clock of the 150 MHz grade is 6.6667 ns in functional mode; the crossing, reset and scan
+# enable bounds below take core_cycle, so they follow it. Scan shift and cfg_clk keep 25 and 50 MHz, and the port
+# budgets stay in ns, because the neighbours' budgets do not scale with the grade.
+set clk_period 6.6667
 set cfg_clk_period 20.0
 set core_cycle $clk_period
 if {$mode eq "shift"} {

@@ -63,10 +63,24 @@ to = ["u_cfg_reset.stage1_q", "u_cfg_reset.stage2_q", "u_handshake_reset.stage1_
 modes = ["func"]
 reason = "config reset, released after two cfg_clk edges, and carried into the core half of the handshake by a synchronizer synchronous in assertion and release"
 
-# Power on the sustained workload, 20% below release 1.0's 87.65 mW
+# Goals of the 150 MHz grade: the core period, the setup bar in functional mode at the slow corner and the hold bar
+# in every mode and corner
+[[goal]]
+figure = "period_ns"
+max = 6.6667
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.03
+
+# Power on the sustained workload at 150 MHz, release 1.1's energy of 0.509 nJ per symbol
 [[goal]]
 figure = "power_mw"
-max = 70.0
+max = 76.4
 
 # Feed points from scripts/power_sources.py: TopMetal2 straps 10 um wide, each net every 100 um, VDD from y 50 um, VSS from y 100 um
 [power]
