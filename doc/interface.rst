@@ -202,7 +202,7 @@ Addresses are word addresses on ``reg_addr``. Unlisted addresses read zero and i
      - 7:4
      - RO
      - revision
-     - metal revision: 0 in the base layers of release 1.2 (and in releases 1.0 and 1.1), 1 in metal revision 1
+     - functional revision, 1 in this block (0 in releases 1.0 and 1.1 and in the base layers of release 1.2)
    * -
      -
      - 3:0
@@ -280,7 +280,7 @@ Addresses are word addresses on ``reg_addr``. Unlisted addresses read zero and i
      - 13
      - W1C
      - 0
-     - ``output_clipped``, metal revision 1 only (reads 0 in the base): an equalized output symbol was clipped
+     - ``output_clipped``: an equalized output symbol was clipped
    * - 0x03
      - ``BANK_ADDR``
      - 8:0
@@ -294,16 +294,18 @@ Addresses are word addresses on ``reg_addr``. Unlisted addresses read zero and i
      - none
      - reads or writes the slot at ``BANK_ADDR``
 
-``ID`` reads 0x56455102 in the base and 0x56455112 in metal revision 1. Firmware takes the tap count from
-``ID[3:0]`` alone and the revision from ``ID[7:4]``; subtracting 0x56455100 from ``ID`` gives 18 on metal revision 1,
-which is wrong.
+``ID`` reads 0x56455112. Firmware takes the tap count from ``ID[3:0]`` alone and the functional revision from
+``ID[7:4]``, because subtracting 0x56455100 from ``ID`` gives 18, which is wrong. Releases 1.0 and 1.1 and the base
+layers of release 1.2 read 0x56455102. The 150 MHz grade of release 1.3 reads the same ``ID`` as release 1.2's metal
+revision 1, because the grade changes no function that firmware sees. The modem's chip identification tells the
+grade.
 
-``output_clipped`` (metal revision 1) is set by the clock edge that puts on the east port an output symbol with
+``output_clipped`` is set by the clock edge that puts on the east port an output symbol with
 ``out_valid`` high, bypass clear for that symbol (the symbol whose ``out_dec_i``, ``out_dec_q`` and ``out_profile`` are
 not masked), and ``out_i`` or ``out_q`` at a rail, -2048 (0x800) or +2047 (0x7FF). -2047 and +2046 do not set it, nor
 does a cycle with ``out_valid`` low or a symbol passed in bypass. Writing ``STATUS`` with bit 13 at 1 clears it; a
 clipped symbol in the same cycle as the write wins, and the bit stays set. The core reset (``rst_n``) clears it; the
-config reset (``cfg_rst_n``) alone does not. It reads 0 in the base layers.
+config reset (``cfg_rst_n``) alone does not. It reads 0 in releases 1.0 and 1.1 and in the base layers of release 1.2.
 
 ``BANK_ADDR`` advances by one (modulo 512) after every access to ``BANK_DATA``, whether the access was performed or
 refused, so firmware can stream a whole profile. A ``BANK_DATA`` write changes only the addressed slot. The row layout
@@ -324,13 +326,13 @@ Meeting requests
      - Outcome
    * - ``STATUS`` write of 1 to a sticky bit, and the event that sets it, in the same cycle
      - the bit stays set
-   * - ``STATUS`` write of 1 to ``output_clipped`` and a clipped output symbol in the same cycle (metal revision 1)
+   * - ``STATUS`` write of 1 to ``output_clipped`` and a clipped output symbol in the same cycle
      - the bit stays set
-   * - core reset and ``output_clipped`` (metal revision 1)
+   * - core reset and ``output_clipped``
      - the bit clears, like every other core register
-   * - config reset alone and ``output_clipped`` (metal revision 1)
+   * - config reset alone and ``output_clipped``
      - the bit keeps its value; only the register port's handshake restarts
-   * - bypass and ``output_clipped`` (metal revision 1)
+   * - bypass and ``output_clipped``
      - symbols passed in bypass never set it, at a rail or not; the bit keeps its value through bypass
    * - bank access and the write-back that setting bypass started
      - the write-back goes first, then the access

@@ -22,7 +22,7 @@ Clocks and modes
      - Frequency
      - Registers
    * - ``clk``
-     - 137.5 MHz (7.2727 ns)
+     - 150 MHz (6.6667 ns); 137.5 MHz (7.2727 ns) in releases 1.0 to 1.2
      - datapath, kernel banks, register file, BIST port, SRAMs
    * - ``cfg_clk``
      - 50 MHz (20 ns), asynchronous to ``clk``
@@ -188,7 +188,7 @@ cycles. The coefficients used by a symbol that arrives in cycle ``t`` hold every
 ``t + 3`` or earlier. At full rate, symbol ``n + 7`` is the first that is multiplied with the update of symbol ``n``.
 
 A complex multiply with rounding does not fit one cycle at the slow corner in this library (about 7.5 ns of logic
-against 6.7 ns available), and neither does the gain multiply with rounding, so each is split after its exact
+against 6.7 ns available at 137.5 MHz, and 6.1 ns at 150 MHz), and neither does the gain multiply with rounding, so each is split after its exact
 products. The two extra stages keep the latency within the limits of 13 cycles forward and 14 for the update.
 The output registers take the decision logic of S10 directly, so the last forward stage carries logic like every
 other stage. S9 makes every comparison of ``|z|`` that the slicer needs, and S10 makes the selections: the axis order
@@ -705,20 +705,20 @@ it is clocked from the ungated register tree and is stitched into a scan chain l
 change keeps its clock and its place in the chain. Every spare is named ``spare_g<group>_<cell><n>``, so that a
 script finds the spares by name.
 
-Metal revision 1
-----------------
+Functional revisions
+--------------------
 
-Metal revision 1 is the first change made on the spares. It gives ``ID`` its revision field (``ID`` reads 0x56455112)
-and adds ``STATUS.output_clipped`` (bit 13), as given in the interface guide. The flag is one register that is set
-at the clock edge that loads an equalized output symbol at either rail into the output registers, and is cleared by a
-write of 1 to bit 13, a set in the same cycle winning. The core reset clears it.
+``ID[7:4]`` counts functional revisions of the block, the changes that firmware can see. Revision 0 is the function
+of releases 1.0 and 1.1 and of the base layers of release 1.2. Revision 1 was first made in metal on release 1.2's
+spare cells (metal revision 1) and is part of the RTL from release 1.3 on. It gives ``ID`` its revision field, so
+``ID`` reads 0x56455112, and adds ``STATUS.output_clipped`` (bit 13), as given in the interface guide. The flag is one
+register in the output stage. It is set at the clock edge that loads an equalized output symbol at either rail into
+the output registers, and is cleared by a write of 1 to bit 13, a set in the same cycle winning. The core reset
+clears it.
 
-The change is written as the difference between the next states of the patched and the base RTL, in terms of
-signals that the base netlist already has: the D inputs of the output registers, register outputs, the old next state
-of the read data bits 4 and 13, and the reset and test pins. Because ``ID[4]`` and ``STATUS[13]`` read zero in the
-base, each new read term is ORed into the old next state of its read data bit. The difference is mapped onto the
-spare types alone, and each gate takes the nearest free spare of its type. The nets that the change touches are
-routed again on the base's own tracks, and no cell is added, removed or moved.
+A speed grade is not a functional revision. Release 1.3 runs the core clock at 150 MHz with exactly the function and
+cycle behaviour of revision 1, so it keeps ``ID`` at 0x56455112, and the modem's own chip identification tells the
+grade.
 
 Fanout
 ------
