@@ -28,7 +28,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.6667,
+      "period_ns": 6.65,
       "target_ns": 6.6667
     },
     {

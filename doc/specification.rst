@@ -28,6 +28,12 @@ Clocks and modes
      - 50 MHz (20 ns), asynchronous to ``clk``
      - register port front end
 
+The testbench runs ``clk`` at 6.65 ns, 0.25% faster than the grade's period. It launches every register request on
+a ``cfg_clk`` edge at least 1 ns from every rising ``clk`` edge and searches 40 ``cfg_clk`` cycles for one. At
+6.6667 ns the two clocks stand within 0.001 ns of a 3 to 1 ratio, so their phase moves by only 0.002 ns a ``cfg_clk``
+cycle, and a request planned near a ``clk`` edge finds no edge to launch from. At 6.65 ns the phase moves by 0.05 ns a
+cycle, 2 ns over the search. The workload's power, simulated at the same rate, then reads about 0.25% high.
+
 In functional mode (``func``) ``scan_en`` and ``test_mode`` are low. In scan shift mode (``shift``) both are high and
 both clocks run at 25 MHz. The tester holds ``rst_n`` and ``cfg_rst_n`` inactive through a shift and moves them only
 with the clocks stopped, because test mode hands both straight to the registers of both clocks. Every flip-flop is a scan flip-flop. Chain 0 holds the ``cfg_clk`` registers and chains 1
