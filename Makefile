@@ -343,3 +343,6 @@ ci:
 
 # Hand-off views
 include flow/views.mk
+
+# Stage table and power estimate of a placed database
+include flow/trial.mk

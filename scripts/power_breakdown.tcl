@@ -5,17 +5,51 @@ proc fail {message} {
   exit 1
 }
 
+# Take the signed-off block, or a placed database with estimated parasitics and ideal clocks
+set placed [expr {[info exists ::env(POWER_PLACED)] && $::env(POWER_PLACED) eq "1"}]
+if {$placed} {
+  set required {POWER_LIBERTY POWER_ODB POWER_RC POWER_SDC POWER_ACTIVITY POWER_SIGNOFF_REPORT POWER_REPORT}
+  set readable {POWER_ODB POWER_RC POWER_SDC POWER_ACTIVITY POWER_SIGNOFF_REPORT}
+  if {[info exists ::env(POWER_SPEF)]} {
+    fail "POWER_SPEF is set, but a placed database is read with estimated parasitics"
+  }
+} else {
+  set required {POWER_LIBERTY POWER_ODB POWER_SPEF POWER_SDC POWER_ACTIVITY POWER_SIGNOFF_REPORT POWER_REPORT}
+  set readable {POWER_ODB POWER_SPEF POWER_SDC POWER_ACTIVITY POWER_SIGNOFF_REPORT}
+}
+
 # Check the inputs
-foreach name {POWER_LIBERTY POWER_ODB POWER_SPEF POWER_SDC POWER_ACTIVITY POWER_SIGNOFF_REPORT POWER_REPORT} {
+foreach name $required {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
 }
-foreach file [concat $::env(POWER_LIBERTY) [list $::env(POWER_ODB) $::env(POWER_SPEF) $::env(POWER_SDC) \
-    $::env(POWER_ACTIVITY) $::env(POWER_SIGNOFF_REPORT)]] {
+foreach file [concat $::env(POWER_LIBERTY) [lmap name $readable {set ::env($name)}]] {
   if {![file readable $file]} {
     fail "$file cannot be read"
   }
+}
+
+# Check that the activity comes from sign-off's workload run on the placed netlist
+# Sign-off's power check simulates the workload on the netlist of the database that it is given, at the design's
+# period, and writes the activity of every pin before it extracts parasitics. On a placed database the check then
+# stops at extraction, which finds no routed net. Any other outcome leaves the activity unproven.
+if {$placed} {
+  set run [file dirname [file normalize $::env(POWER_SIGNOFF_REPORT)]]
+  if {[file normalize $::env(POWER_ACTIVITY)] ne [file join $run activity activity.tcl]} {
+    fail "$::env(POWER_ACTIVITY) is not the activity of the sign-off run in $run"
+  }
+  set reader {import json, sys; power = json.load(open(sys.argv[1])).get("checks", {}).get("power", {});
+print(power.get("status")); [print(item.get("name"), item.get("text")) for item in power.get("items", [])]}
+  if {[catch {exec python3 -c $reader $::env(POWER_SIGNOFF_REPORT)} outcome]} {
+    fail "$::env(POWER_SIGNOFF_REPORT) cannot be read: $outcome"
+  }
+  set lines [split $outcome \n]
+  if {[lindex $lines 0] ne "error" || [llength $lines] != 2 || ![string match "run extraction found no routed net*" \
+      [lindex $lines 1]]} {
+    fail "sign-off's power check in $run did not stop at extraction alone: [join $lines {; }]"
+  }
+  puts "Sign-off's power run in $run simulated the workload and stopped at extraction, as on every placed database"
 }
 
 # Read sign-off's figures
@@ -23,64 +57,83 @@ set figures {power_mw internal_power_mw switching_power_mw clock_power_mw sequen
   macro_power_mw}
 set reader {import json, sys; figures = json.load(open(sys.argv[1])).get("figures", {});
 print(*(figures.get(name) for name in sys.argv[2:]))}
-if {[catch {exec python3 -c $reader $::env(POWER_SIGNOFF_REPORT) {*}$figures} values]} {
-  fail "$::env(POWER_SIGNOFF_REPORT) cannot be read: $values"
-}
-foreach name $figures value $values {
-  if {![string is double -strict $value]} {
-    fail "$::env(POWER_SIGNOFF_REPORT) holds no $name figure"
+if {!$placed} {
+  if {[catch {exec python3 -c $reader $::env(POWER_SIGNOFF_REPORT) {*}$figures} values]} {
+    fail "$::env(POWER_SIGNOFF_REPORT) cannot be read: $values"
   }
-  set signoff($name) $value
+  foreach name $figures value $values {
+    if {![string is double -strict $value]} {
+      fail "$::env(POWER_SIGNOFF_REPORT) holds no $name figure"
+    }
+    set signoff($name) $value
+  }
+  if {$signoff(power_mw) <= 0} {
+    fail "sign-off's power_mw is $signoff(power_mw)"
+  }
+  puts [format "Sign-off power_mw %.3f mW" $signoff(power_mw)]
 }
-if {$signoff(power_mw) <= 0} {
-  fail "sign-off's power_mw is $signoff(power_mw)"
-}
-puts [format "Sign-off power_mw %.3f mW" $signoff(power_mw)]
 
-# Load the routed block at the typical corner in functional mode
+# Load the block at the typical corner in functional mode
 # The constraints ask for clock arrivals to set the port budgets, so the parasitics are read again after them: a
-# load set after that point reaches the delay calculation only through a fresh read.
+# load set after that point reaches the delay calculation only through a fresh read. A placed database has no
+# tree yet, so its clocks stay ideal.
 foreach liberty $::env(POWER_LIBERTY) {
   read_liberty $liberty
 }
 puts "Reading $::env(POWER_ODB)"
 read_db $::env(POWER_ODB)
-puts "Reading $::env(POWER_SPEF)"
-read_spef $::env(POWER_SPEF)
-set ::clock_tree_built 1
+if {$placed} {
+  set instances [[ord::get_db_block] getInsts]
+  set unplaced [llength [lsearch -all -exact [lmap inst $instances {$inst isPlaced}] 0]]
+  if {![llength $instances] || $unplaced} {
+    fail "$unplaced of [llength $instances] instances in $::env(POWER_ODB) are not placed"
+  }
+} else {
+  puts "Reading $::env(POWER_SPEF)"
+  read_spef $::env(POWER_SPEF)
+  set ::clock_tree_built 1
+}
 unset -nocomplain ::env(SIGNOFF_MODE)
 set ::env(VEQ_MODE) func
 set ::env(VEQ_FREE_SCAN_ENABLE) 0
 read_sdc $::env(POWER_SDC)
-read_spef $::env(POWER_SPEF)
+if {$placed} {
+  puts "Estimating parasitics from placement with $::env(POWER_RC)"
+  source $::env(POWER_RC)
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(POWER_SPEF)
+}
 
 # Check that every connected driver has parasitics
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set unannotated none
-set listed 0
-set missing 0
-foreach line [split $annotation \n] {
-  regexp {^Found ([0-9]+) unannotated drivers} $line -> unannotated
-  if {![regexp {^\s+(\S+)$} $line -> name]} {
-    continue
+if {!$placed} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set unannotated none
+  set listed 0
+  set missing 0
+  foreach line [split $annotation \n] {
+    regexp {^Found ([0-9]+) unannotated drivers} $line -> unannotated
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    incr listed
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      fail "the parasitics report names $name, which is no pin of the block"
+    }
+    if {[$pin net] ne "NULL"} {
+      incr missing
+    }
   }
-  incr listed
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    fail "the parasitics report names $name, which is no pin of the block"
+  if {$unannotated ne $listed} {
+    fail "the parasitics report lists $listed unannotated drivers and counts $unannotated"
   }
-  if {[$pin net] ne "NULL"} {
-    incr missing
+  puts "$listed drivers without parasitics, of which $missing are connected"
+  if {$missing} {
+    fail "$missing connected drivers have no parasitics in $::env(POWER_SPEF)"
   }
-}
-if {$unannotated ne $listed} {
-  fail "the parasitics report lists $listed unannotated drivers and counts $unannotated"
-}
-puts "$listed drivers without parasitics, of which $missing are connected"
-if {$missing} {
-  fail "$missing connected drivers have no parasitics in $::env(POWER_SPEF)"
 }
 
 # Apply the workload's activity
@@ -105,6 +158,7 @@ foreach clock [all_clocks] {
     }
     set rate [expr {2.0 / [$clock period]}]
     set density [lindex $::so::activity($port) 0]
+    set workload_period($port) [expr {2.0 / $density}]
     puts [format "Clock %s: %.5g transitions per second in the workload, %.5g in the constraints" $port $density $rate]
     if {abs($density - $rate) > 0.01 * $rate} {
       fail [format "the workload runs %s at %.5g transitions per second, the constraints at %.5g" $port $density $rate]
@@ -373,19 +427,49 @@ proc sum_mw {table keys} {
   }
   return $sum
 }
-set comparison [list \
-  power_mw "total" $total_mw \
-  internal_power_mw "internal" [expr {[lindex $design 1] * 1e3}] \
-  switching_power_mw "switching" [expr {[lindex $design 2] * 1e3}] \
-  clock_power_mw "clock (tree and gates)" [sum_mw $by_class {clock gate}] \
-  sequential_power_mw "sequential (flip-flops)" [sum_mw $by_class flop] \
-  combinational_power_mw "combinational (other cells)" [sum_mw $by_class {hold logic physical}] \
-  macro_power_mw "macro (SRAMs)" [sum_mw $by_class sram]]
-set difference [expr {100.0 * ($total_mw - $signoff(power_mw)) / $signoff(power_mw)}]
-foreach {name label measured} $comparison {
-  if {abs($measured - $signoff($name)) > max(0.02 * $signoff($name), 0.01)} {
-    lappend failures [format "%s %.3f mW differs from sign-off's %s %.3f mW by more than 2 %%" $label $measured \
-      $name $signoff($name)]
+if {!$placed} {
+  set comparison [list \
+    power_mw "total" $total_mw \
+    internal_power_mw "internal" [expr {[lindex $design 1] * 1e3}] \
+    switching_power_mw "switching" [expr {[lindex $design 2] * 1e3}] \
+    clock_power_mw "clock (tree and gates)" [sum_mw $by_class {clock gate}] \
+    sequential_power_mw "sequential (flip-flops)" [sum_mw $by_class flop] \
+    combinational_power_mw "combinational (other cells)" [sum_mw $by_class {hold logic physical}] \
+    macro_power_mw "macro (SRAMs)" [sum_mw $by_class sram]]
+  set difference [expr {100.0 * ($total_mw - $signoff(power_mw)) / $signoff(power_mw)}]
+  foreach {name label measured} $comparison {
+    if {abs($measured - $signoff($name)) > max(0.02 * $signoff($name), 0.01)} {
+      lappend failures [format "%s %.3f mW differs from sign-off's %s %.3f mW by more than 2 %%" $label $measured \
+        $name $signoff($name)]
+    }
+  }
+}
+
+# Estimate the switching power of the ideal clock nets that the clock ports drive
+# Before the tree is built every clock port drives its registers and gates directly, and estimate_parasitics
+# gives clock nets no wire. The timer counts a net's power at its driving cell, so these nets stay outside the
+# total. Their pin load is shown beside it.
+if {$placed} {
+  set voltage ""
+  foreach library [get_libs *] {
+    if {[string match sg13g2_stdcell* [get_name $library]]} {
+      set voltage [[$library default_operating_conditions] voltage]
+    }
+  }
+  if {$voltage eq ""} {
+    fail "no standard cell library among $::env(POWER_LIBERTY)"
+  }
+  set port_nets {}
+  set port_nets_mw 0.0
+  foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+      set net [get_nets [get_full_name $source]]
+      set capacitance [sta::Net_capacitance $net $scene max]
+      set density [lindex [get_property $source activity] 0]
+      set net_mw [expr {0.5 * $capacitance * $voltage * $voltage * $density * 1e3}]
+      set port_nets_mw [expr {$port_nets_mw + $net_mw}]
+      lappend port_nets [format "%s %.3f pF %.3f mW" [get_full_name $source] [expr {$capacitance * 1e12}] $net_mw]
+    }
   }
 }
 
@@ -404,14 +488,38 @@ proc row {label row total_mw} {
 proc heading {label} {
   format "%-34s %7s %10s %10s %10s %10s %6s" $label cells internal switching leakage total %
 }
-emit "Power on the sustained workload, typical corner, functional mode, in mW"
-emit "database:    $::env(POWER_ODB)"
-emit "parasitics:  $::env(POWER_SPEF)"
-emit "activity:    $::env(POWER_ACTIVITY)"
-emit "constraints: $::env(POWER_SDC)"
-emit [format "annotated pins %d of %d (%.2f %%), others: %s" $annotated $pins $annotated_share $others]
-emit [format "total %.3f mW (timer's own sum %.3f mW), sign-off power_mw %.3f mW, difference %+.3f %%" $total_mw \
-  $timer_mw $signoff(power_mw) $difference]
+if {$placed} {
+  set periods [join [lmap clock [all_clocks] {format "%s %.4f ns" [get_name $clock] [expr {[$clock period] * 1e9}]}] \
+    ", "]
+  set simulated [join [lmap port [lsort [array names workload_period]] {format "%s %.4f ns (%.1f MHz)" $port \
+    [expr {$workload_period($port) * 1e9}] [expr {1e-6 / $workload_period($port)}]}] ", "]
+  set hold_count 0
+  if {[dict exists $by_class hold]} {
+    set hold_count [lindex [dict get $by_class hold] 0]
+  }
+  emit "Power estimate on the sustained workload, typical corner, functional mode, in mW"
+  emit "placement, estimated parasitics, ideal clocks: no clock tree and no routed wires yet, clock nets with their"
+  emit "pin load only, and only the $hold_count hold cells of the placement repair, ahead of the repair after the tree"
+  emit "database:    $::env(POWER_ODB)"
+  emit "parasitics:  estimated from placement with the layer RC of $::env(POWER_RC)"
+  emit "activity:    $::env(POWER_ACTIVITY)"
+  emit "             each pin of this placed netlist, from the workload that sign-off's power check simulated on it"
+  emit "             with $simulated"
+  emit "constraints: $::env(POWER_SDC), $periods"
+  emit [format "annotated pins %d of %d (%.2f %%), others: %s" $annotated $pins $annotated_share $others]
+  emit [format "total %.3f mW (timer's own sum %.3f mW)" $total_mw $timer_mw]
+  emit [format "clock port nets outside the total, pin load only: %s, together %.3f mW" [join $port_nets ", "] \
+    $port_nets_mw]
+} else {
+  emit "Power on the sustained workload, typical corner, functional mode, in mW"
+  emit "database:    $::env(POWER_ODB)"
+  emit "parasitics:  $::env(POWER_SPEF)"
+  emit "activity:    $::env(POWER_ACTIVITY)"
+  emit "constraints: $::env(POWER_SDC)"
+  emit [format "annotated pins %d of %d (%.2f %%), others: %s" $annotated $pins $annotated_share $others]
+  emit [format "total %.3f mW (timer's own sum %.3f mW), sign-off power_mw %.3f mW, difference %+.3f %%" $total_mw \
+    $timer_mw $signoff(power_mw) $difference]
+}
 emit ""
 emit [heading class]
 foreach {key label} $classes {
@@ -453,15 +561,17 @@ emit "ports, scan chains or resets."
 emit ""
 
 # Set the figures beside sign-off's
-emit [format "%-34s %10s %10s %10s" "compared with sign-off" here sign-off difference]
-foreach {name label measured} $comparison {
-  set change -
-  if {$signoff($name) > 0} {
-    set change [format "%+.3f %%" [expr {100.0 * ($measured / $signoff($name) - 1)}]]
+if {!$placed} {
+  emit [format "%-34s %10s %10s %10s" "compared with sign-off" here sign-off difference]
+  foreach {name label measured} $comparison {
+    set change -
+    if {$signoff($name) > 0} {
+      set change [format "%+.3f %%" [expr {100.0 * ($measured / $signoff($name) - 1)}]]
+    }
+    emit [format "%-34s %10.3f %10.3f %10s" $label $measured $signoff($name) $change]
   }
-  emit [format "%-34s %10.3f %10.3f %10s" $label $measured $signoff($name) $change]
+  emit ""
 }
-emit ""
 
 # List the clock tree and hold cells by type
 emit "clock tree buffers and inverters by cell"
@@ -481,5 +591,10 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts [format "PASS power breakdown: %.3f mW, sign-off %.3f mW (%+.3f %%)" $total_mw $signoff(power_mw) $difference]
+if {$placed} {
+  puts [format "PASS power breakdown: %.3f mW estimated at placement, and %.3f mW on the clock port nets" $total_mw \
+    $port_nets_mw]
+} else {
+  puts [format "PASS power breakdown: %.3f mW, sign-off %.3f mW (%+.3f %%)" $total_mw $signoff(power_mw) $difference]
+}
 exit 0

@@ -5,14 +5,28 @@ proc fail {message} {
   exit 1
 }
 
+# Take the signed-off block, or a placed database with estimated parasitics and ideal clocks
+set placed [expr {[info exists ::env(STAGE_PLACED)] && $::env(STAGE_PLACED) eq "1"}]
+if {$placed} {
+  set required {STAGE_LIBERTY STAGE_ODB STAGE_RC STAGE_SDC STAGE_REPORT}
+  set readable {STAGE_ODB STAGE_RC STAGE_SDC}
+  foreach name {STAGE_SPEF STAGE_SETUP_REPORT} {
+    if {[info exists ::env($name)]} {
+      fail "$name is set, but a placed database is timed with estimated parasitics and no sign-off report"
+    }
+  }
+} else {
+  set required {STAGE_LIBERTY STAGE_ODB STAGE_SPEF STAGE_SDC STAGE_SETUP_REPORT STAGE_REPORT}
+  set readable {STAGE_ODB STAGE_SPEF STAGE_SDC STAGE_SETUP_REPORT}
+}
+
 # Check the inputs
-foreach name {STAGE_LIBERTY STAGE_ODB STAGE_SPEF STAGE_SDC STAGE_SETUP_REPORT STAGE_REPORT} {
+foreach name $required {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
 }
-foreach file [concat $::env(STAGE_LIBERTY) [list $::env(STAGE_ODB) $::env(STAGE_SPEF) $::env(STAGE_SDC) \
-    $::env(STAGE_SETUP_REPORT)]] {
+foreach file [concat $::env(STAGE_LIBERTY) [lmap name $readable {set ::env($name)}]] {
   if {![file readable $file]} {
     fail "$file cannot be read"
   }
@@ -40,31 +54,42 @@ if {[info exists ::env(STAGE_SPREAD)]} {
 }
 
 # Read the worst slack of the sign-off setup report
-set reported {}
-set handle [open $::env(STAGE_SETUP_REPORT)]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*(-?[0-9]+\.[0-9]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
-    lappend reported $slack
+if {!$placed} {
+  set reported {}
+  set handle [open $::env(STAGE_SETUP_REPORT)]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(-?[0-9]+\.[0-9]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+      lappend reported $slack
+    }
   }
+  close $handle
+  if {![llength $reported]} {
+    fail "no slack found in $::env(STAGE_SETUP_REPORT)"
+  }
+  set reported_worst [tcl::mathfunc::min {*}$reported]
+  puts "Sign-off setup report: [llength $reported] paths, worst slack $reported_worst ns"
 }
-close $handle
-if {![llength $reported]} {
-  fail "no slack found in $::env(STAGE_SETUP_REPORT)"
-}
-set reported_worst [tcl::mathfunc::min {*}$reported]
-puts "Sign-off setup report: [llength $reported] paths, worst slack $reported_worst ns"
 
-# Load the routed block as sign-off times it at the slow corner in functional mode
+# Load the block at the slow corner in functional mode
 # The constraints ask for clock arrivals to set the port budgets, so the parasitics are read again after them: a
-# load set after that point reaches the delay calculation only through a fresh read.
+# load set after that point reaches the delay calculation only through a fresh read. A placed database has no
+# tree yet, so its clocks stay ideal and the port budgets count from the clock edge.
 foreach liberty $::env(STAGE_LIBERTY) {
   read_liberty $liberty
 }
 puts "Reading $::env(STAGE_ODB)"
 read_db $::env(STAGE_ODB)
-puts "Reading $::env(STAGE_SPEF)"
-read_spef $::env(STAGE_SPEF)
-set ::clock_tree_built 1
+if {$placed} {
+  set instances [[ord::get_db_block] getInsts]
+  set unplaced [llength [lsearch -all -exact [lmap inst $instances {$inst isPlaced}] 0]]
+  if {![llength $instances] || $unplaced} {
+    fail "$unplaced of [llength $instances] instances in $::env(STAGE_ODB) are not placed"
+  }
+} else {
+  puts "Reading $::env(STAGE_SPEF)"
+  read_spef $::env(STAGE_SPEF)
+  set ::clock_tree_built 1
+}
 unset -nocomplain ::env(SIGNOFF_MODE)
 set ::env(VEQ_MODE) func
 set ::env(VEQ_FREE_SCAN_ENABLE) 0
@@ -72,14 +97,31 @@ read_sdc $::env(STAGE_SDC)
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-read_spef $::env(STAGE_SPEF)
+if {$placed} {
+  puts "Estimating parasitics from placement with $::env(STAGE_RC)"
+  source $::env(STAGE_RC)
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(STAGE_SPEF)
+}
 
-# Compare the worst slack with sign-off's
+# Compare the worst slack with sign-off's, or name its endpoint where there is no sign-off report
 set worst [worst_slack -max]
-puts [format "Worst setup slack %.6f ns, sign-off report %.4f ns" $worst $reported_worst]
-if {abs($worst - $reported_worst) > 0.005} {
-  fail [format "worst setup slack %.4f ns differs from the sign-off report's %.4f ns by more than 5 ps" \
-    $worst $reported_worst]
+if {$placed} {
+  set worst_endpoint ""
+  foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+    if {$worst_endpoint eq "" || [get_property $path slack] < $endpoint_slack} {
+      set endpoint_slack [get_property $path slack]
+      set worst_endpoint [get_full_name [get_property $path endpoint]]
+    }
+  }
+  puts [format "Worst setup slack %.6f ns at %s, no sign-off report at placement" $worst $worst_endpoint]
+} else {
+  puts [format "Worst setup slack %.6f ns, sign-off report %.4f ns" $worst $reported_worst]
+  if {abs($worst - $reported_worst) > 0.005} {
+    fail [format "worst setup slack %.4f ns differs from the sign-off report's %.4f ns by more than 5 ps" \
+      $worst $reported_worst]
+  }
 }
 
 # Find the registers that capture the SRAM read data, behind buffers
@@ -289,11 +331,21 @@ proc shown {slack} {
   }
   return $slack
 }
-emit "Worst setup slack per stage at the data input of each register, functional mode, slow corner"
-emit "database:    $::env(STAGE_ODB)"
-emit "parasitics:  $::env(STAGE_SPEF)"
-emit "constraints: $::env(STAGE_SDC)"
-emit [format "worst setup slack %.6f ns, sign-off setup report %.4f ns" $worst $reported_worst]
+if {$placed} {
+  emit "Worst setup slack per stage at the data input of each register, functional mode, slow corner,"
+  emit "placement, estimated parasitics, ideal clocks"
+  emit "database:    $::env(STAGE_ODB)"
+  emit "parasitics:  estimated from placement with the layer RC of $::env(STAGE_RC)"
+  emit "constraints: $::env(STAGE_SDC)"
+  emit [format "worst setup slack %.6f ns at %s, the timer's own worst_slack (no sign-off setup report)" \
+    $worst $worst_endpoint]
+} else {
+  emit "Worst setup slack per stage at the data input of each register, functional mode, slow corner"
+  emit "database:    $::env(STAGE_ODB)"
+  emit "parasitics:  $::env(STAGE_SPEF)"
+  emit "constraints: $::env(STAGE_SDC)"
+  emit [format "worst setup slack %.6f ns, sign-off setup report %.4f ns" $worst $reported_worst]
+}
 emit "output registers at S$output_stage, accumulators and coefficients at S$update_stage"
 emit ""
 emit [format "%-5s %9s %5s %6s  %-56s %9s %5s  %s" stage forward regs copies "worst forward register" \
