@@ -201,7 +201,7 @@ power-breakdown:
 	POWER_LIBERTY="$(POWER_LIBERTY)" POWER_ODB=$(POWER_OUT)/layout/final.odb \
 	  POWER_SPEF=$(POWER_OUT)/parasitics/typ_1p20V_25C.spef POWER_SDC=constraints/veq.sdc \
 	  POWER_ACTIVITY=$(POWER_OUT)/activity/activity.tcl POWER_SIGNOFF_REPORT=$(POWER_OUT)/report.json \
-	  POWER_REPORT=$(POWER_REPORT) \
+	  POWER_REPORT=$(POWER_REPORT) POWER_BUDGET=doc/power_budget.csv \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/power_breakdown.tcl
 
 # Sign-off of the block, then its own checks, failing at the end if any failed. The hand-off views are built

@@ -646,6 +646,24 @@ at a fixed distance. Clusters are built for the ungated tree only; each gated ne
 Release 1.0 used ``sg13g2_buf_16`` at every level with a repeater every 100 um. Its 1,461 buffers drove five loads
 each on average and drew 34.8 mW of the block's 87.7 mW on the workload.
 
+Power budget
+------------
+
+The 150 MHz grade may draw at most 76.4 mW on the sustained workload at the typical corner, which is release 1.1's
+energy of 0.509 nJ a symbol at 150 MBd. Release 1.2's hand-off drew 66.64 mW at 137.5 MHz, about 72.7 mW at 150 MHz
+on the same netlist, and the flip-flops alone took 59% of it. The budget below holds each class of cell to its share,
+so that faster mapping, upsizing and stronger clock leaves are paid for where they are spent. ``make power-breakdown``
+holds the routed block to every row, with sign-off's parasitics and workload.
+
+.. csv-table:: Power budget at 150 MHz
+   :file: power_budget.csv
+   :header-rows: 1
+
+The clock tree's row is 0.7 mW below release 1.2's 14.3 mW at 150 MHz, to be saved in the gated branches, which are
+built with more levels than their 20 to 132 sinks need, and in the tree builder's dummy loads. The other logic may
+grow by about 15% over release 1.2's 14.7 mW at 150 MHz. A placed database has no clock tree yet, so the budget is
+shown there but judged only on the routed block.
+
 Spare cells
 -----------
 

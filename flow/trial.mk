@@ -34,5 +34,5 @@ placed-power: $(filter %_typ_1p20V_25C.lib,$(SRAM_VIEWS))
 	signoff run $(PLACED_CONFIG) --only power --out $(PLACED_SIGNOFF) -j $(PLACED_JOBS) || test $$? -eq 1
 	POWER_PLACED=1 POWER_LIBERTY="$(PLACED_CELLS)_typ_1p20V_25C.lib $<" POWER_ODB=$(PLACED_ODB) \
 	  POWER_RC=$(PLACED_RC) POWER_SDC=$(PLACED_SDC) POWER_ACTIVITY=$(PLACED_SIGNOFF)/activity/activity.tcl \
-	  POWER_SIGNOFF_REPORT=$(PLACED_SIGNOFF)/report.json POWER_REPORT=$(PLACED_REPORTS)/power_breakdown.txt \
+	  POWER_SIGNOFF_REPORT=$(PLACED_SIGNOFF)/report.json POWER_REPORT=$(PLACED_REPORTS)/power_breakdown.txt POWER_BUDGET=doc/power_budget.csv \
 	  openroad -no_init -no_splash -threads $(PLACED_THREADS) -exit scripts/power_breakdown.tcl

@@ -357,6 +357,29 @@ foreach name [array names class_of] {
 }
 puts "$named cells placed in a unit by name, $traced logic cells traced to the unit they feed, $left left unassigned"
 
+# Read the power budget by class
+if {![info exists ::env(POWER_BUDGET)] || ![file readable $::env(POWER_BUDGET)]} {
+  fail "POWER_BUDGET is not set or cannot be read"
+}
+set budget [dict create]
+set budget_label [dict create]
+set handle [open $::env(POWER_BUDGET)]
+set budget_lines [lrange [split [string trim [read $handle]] \n] 1 end]
+close $handle
+foreach line $budget_lines {
+  set fields [split $line ,]
+  if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+    fail "$::env(POWER_BUDGET) has a line that is not class,cells,budget: $line"
+  }
+  dict set budget [lindex $fields 0] [lindex $fields 2]
+  dict set budget_label [lindex $fields 0] [lindex $fields 1]
+}
+foreach key {clock gate flop hold logic sram physical total} {
+  if {![dict exists $budget $key]} {
+    fail "$::env(POWER_BUDGET) gives no budget for $key"
+  }
+}
+
 # Sum the power by class and by unit
 set classes {
   clock "clock tree buffers and inverters"
@@ -530,6 +553,31 @@ foreach {key label} $classes {
   emit [row $label $counted $total_mw]
 }
 emit [row total $design $total_mw]
+emit ""
+
+# Hold each class and the total to the budget at 150 MHz
+# At placement the tree, its hold cells and the routed wires are not there yet, so the budget is shown there but
+# judged only on a routed block.
+emit [format "%-34s %10s %10s %10s" "budget at 150 MHz" measured budget margin]
+foreach key [dict keys $budget] {
+  if {$key eq "total"} {
+    set measured $total_mw
+  } else {
+    set measured [expr {[dict exists $by_class $key] ? [lindex [dict get $by_class $key] 4] * 1e3 : 0.0}]
+  }
+  set limit [dict get $budget $key]
+  set verdict ""
+  # Compare at the report's precision, since fill cells draw a few picowatts of leakage
+  if {$measured > $limit + 0.0005} {
+    set verdict "over budget"
+    if {!$placed} {
+      lappend failures [format "%s draw %.3f mW against a budget of %.3f mW" [dict get $budget_label $key] \
+        $measured $limit]
+    }
+  }
+  emit [format "%-34s %10.3f %10.3f %+10.3f %s" [dict get $budget_label $key] $measured $limit \
+    [expr {$limit - $measured}] $verdict]
+}
 emit ""
 
 # Order the units: taps, other datapath units, other top-level instances, then the tree and the rest
