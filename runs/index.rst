@@ -278,3 +278,13 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - 0
      - 38,487
      - r24_release_1_2.rst
+   * - r25
+     - 96481c8 (RTL, constraints), 134e8b4 (placement repair)
+     - trial of the 150 MHz grade: placement with setup repair, ideal clocks, placement parasitics
+     - -0.13
+     - -2.3
+     - not run
+     - not run
+     - not run
+     - 38,490
+     - r25_trial_150mhz.rst
