@@ -2,7 +2,7 @@ Oloron-VEQ runs
 ===============
 
 Slack is at the slow corner (1.08 V, 125 C) in functional mode, with 5% derates and 0.22 ns setup uncertainty. For
-r01 and r02 it was read with ideal clocks and placement parasitics, one corner loaded. For the routed runs it is the
+r01, r02 and r25 it was read with ideal clocks and placement parasitics, one corner loaded. For the routed runs it is the
 sign-off command's, with the extracted layout at every corner, and hold is the worst over the corners and modes.
 
 .. list-table::
