@@ -283,6 +283,11 @@ check-cases: cases
 model-test:
 	python3 -m pytest -q tests/test_model.py tests/test_mutant_equivalence.py
 
+# Prove the kernel tap equal to release 1.2's, register by register
+.PHONY: tap-equivalence
+tap-equivalence:
+	scripts/tap_equivalence.sh "" rtl/veq_tap.sv build/tap_equivalence
+
 bench:
 	signoff run signoff/veq.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
 
@@ -334,6 +339,7 @@ ci-function:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory tap-equivalence
 
 ci-layout: ci-place
 	$(MAKE) --no-print-directory early

@@ -9,6 +9,7 @@
     "rtl/veq_basis.sv",
     "rtl/veq_delay_line.sv",
     "rtl/veq_tag_pipeline.sv",
+    "rtl/veq_prefix_adder.sv",
     "rtl/veq_tap.sv",
     "rtl/veq_sum_tree.sv",
     "rtl/veq_param_sets.sv",

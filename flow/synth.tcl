@@ -59,11 +59,36 @@ dfflibmap -liberty $cell_liberty {*}$dont_use_args
 opt
 setundef -zero
 
-# Map logic for delay against the core period
+# Write the driver and load that ABC assumes
 set constraints [open $::env(OBJECTS_DIR)/abc.constr w]
 puts $constraints "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $constraints "set_load $::env(ABC_LOAD_IN_FF)"
 close $constraints
+
+# Map the logic of the tightest stages for delay, one stage at a time
+# ABC takes one required time for the whole netlist and relaxes an unreachable one to its own worst path. In the
+# flat block that path is a reset select from test_mode (5.8 ns in ABC's model), so every stage was mapped for area
+# below it. Each stage's input cone, from the D pins of its registers back to other registers, is therefore mapped
+# alone with an unreachable target first, so that its own worst path sets its required time.
+set stage_script $::env(OBJECTS_DIR)/abc_stage.script
+set handle [open $stage_script w]
+puts $handle "strash\ndch\nmap -D 1000 -B 0.9\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c"
+close $handle
+set gate_types {$_AND_,$_OR_,$_XOR_,$_XNOR_,$_NAND_,$_NOR_,$_ANDNOT_,$_ORNOT_,$_NOT_,$_MUX_,$_NMUX_,$_BUF_,$_AOI3_,$_OAI3_,$_AOI4_,$_OAI4_}
+foreach {stage patterns} $::env(VEQ_DELAY_STAGES) {
+  set wires [lmap pattern [split $patterns ,] {string cat w: $pattern}]
+  yosys select -set ends {*}$wires {*}[lrepeat [expr {[llength $wires] - 1}] %u] %ci1
+  yosys select -set cone @ends %ci1:+sg13g2_dfrbpq_1\[D\] %ci*:+$gate_types t:\$_*_ %i
+  set gates [llength [tee -q -s result.string select -list @cone]]
+  if {!$gates} {
+    error "stage $stage: no logic in the input cone of $patterns"
+  }
+  puts "Mapping $gates gates of $stage for delay"
+  abc -script $stage_script -liberty $cell_liberty {*}$dont_use_args -constr $::env(OBJECTS_DIR)/abc.constr @cone
+}
+yosys select -clear
+
+# Map the rest against the core period
 abc -script $::env(SCRIPTS_DIR)/abc_area.script -liberty $cell_liberty {*}$dont_use_args \
   -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
 splitnets

@@ -57,6 +57,8 @@ module veq_tap
   logic [3:0][7:0]          step_s9;
   logic signed [13:0]       sum;
   logic signed [13:0]       difference;
+  logic [13:0]              sum_zero_below;
+  logic [13:0]              difference_zero_below;
   logic [3:0][13:0]         candidate;
   logic [3:0][14:0]         term_s10;
   logic [1:0]               error_for_i_s10;
@@ -71,10 +73,12 @@ module veq_tap
   logic [1:0][23:0]         coefficient_q;
   logic [14:0]              term_i;
   logic [14:0]              term_q;
-  logic signed [18:0]       accumulator_i_sum;
-  logic signed [18:0]       accumulator_q_sum;
-  logic signed [18:0]       coefficient_i_sum;
-  logic signed [18:0]       coefficient_q_sum;
+  logic [12:0]              offset_i;
+  logic [12:0]              offset_q;
+  logic [13:0]              accumulator_i_low;
+  logic [13:0]              accumulator_q_low;
+  logic [13:0]              coefficient_i_low;
+  logic [13:0]              coefficient_q_low;
   logic signed [17:0]       accumulator_i_update;
   logic signed [17:0]       accumulator_q_update;
   logic signed [17:0]       accumulator_i_next;
@@ -228,14 +232,18 @@ module veq_tap
   end
 
   // Form the four terms that the error signs choose from, and round each by the step
-  // Each term keeps one guard bit below the step, which the update adds as a carry.
+  // Each term keeps one guard bit below the step, which the update adds as a carry. A negated term inverts each bit
+  // that has a one below it, and the zero flags for that come from the operands, so the negations run beside the
+  // adders instead of after them.
   always_comb begin
     sum = 14'($signed(regressor_i_s9)) + 14'($signed(regressor_q_s9));
     difference = 14'($signed(regressor_i_s9)) - 14'($signed(regressor_q_s9));
+    sum_zero_below = zero_below(13'($signed(regressor_i_s9)), 13'($signed(regressor_q_s9)), 1'b0);
+    difference_zero_below = zero_below(13'($signed(regressor_i_s9)), ~13'($signed(regressor_q_s9)), 1'b1);
     candidate[0] = sum;
-    candidate[1] = -sum;
+    candidate[1] = sum ^ ~sum_zero_below;
     candidate[2] = difference;
-    candidate[3] = -difference;
+    candidate[3] = difference ^ ~difference_zero_below;
   end
 
   always_ff @(posedge clk_term) begin
@@ -304,12 +312,52 @@ module veq_tap
     endcase
   end
 
-  // Accumulate the rounded terms, and round the new sums to the coefficients in parallel
+  // Add the low 13 bits of each update, with the guard bit of the term as carry-in
+  // Above bit 12 a term is only its sign, so the upper accumulator bits need no adder. The half coefficient step
+  // that rounds the coefficient goes into the accumulator, which settles long before the selected term.
   always_comb begin
-    accumulator_i_sum = accumulate(accumulator_i, term_i, 19'sd0);
-    accumulator_q_sum = accumulate(accumulator_q, term_q, 19'sd0);
-    coefficient_i_sum = accumulate(accumulator_i, term_i, 19'sd32);
-    coefficient_q_sum = accumulate(accumulator_q, term_q, 19'sd32);
+    offset_i = accumulator_i[12:0] + 13'd32;
+    offset_q = accumulator_q[12:0] + 13'd32;
+  end
+
+  veq_prefix_adder #(.WIDTH(13)) u_accumulator_i_low (
+    .a         (accumulator_i[12:0]),
+    .b         (term_i[13:1]),
+    .carry_in  (term_i[0]),
+    .sum       (accumulator_i_low[12:0]),
+    .carry_out (accumulator_i_low[13])
+  );
+
+  veq_prefix_adder #(.WIDTH(13)) u_coefficient_i_low (
+    .a         (offset_i),
+    .b         (term_i[13:1]),
+    .carry_in  (term_i[0]),
+    .sum       (coefficient_i_low[12:0]),
+    .carry_out (coefficient_i_low[13])
+  );
+
+  veq_prefix_adder #(.WIDTH(13)) u_accumulator_q_low (
+    .a         (accumulator_q[12:0]),
+    .b         (term_q[13:1]),
+    .carry_in  (term_q[0]),
+    .sum       (accumulator_q_low[12:0]),
+    .carry_out (accumulator_q_low[13])
+  );
+
+  veq_prefix_adder #(.WIDTH(13)) u_coefficient_q_low (
+    .a         (offset_q),
+    .b         (term_q[13:1]),
+    .carry_in  (term_q[0]),
+    .sum       (coefficient_q_low[12:0]),
+    .carry_out (coefficient_q_low[13])
+  );
+
+  // Complete the sums above bit 12 and saturate them
+  always_comb begin
+    accumulator_i_update = accumulate(accumulator_i, term_i[14], accumulator_i_low);
+    accumulator_q_update = accumulate(accumulator_q, term_q[14], accumulator_q_low);
+    coefficient_i_update = round_coefficient(accumulator_i, term_i[14], coefficient_i_low);
+    coefficient_q_update = round_coefficient(accumulator_q, term_q[14], coefficient_q_low);
   end
 
   // Round the staged kernel to the coefficients and the accumulators to the staging width
@@ -323,18 +371,14 @@ module veq_tap
   // Select the swap or the update
   // The swap select is split over four copies per half to keep each under 16 loads.
   always_comb begin
-    accumulator_i_update = saturate_18(accumulator_i_sum);
-    accumulator_q_update = saturate_18(accumulator_q_sum);
     accumulator_i_next[17:9] = swap_s3[0] ? stage_q[15:7] : accumulator_i_update[17:9];
     accumulator_i_next[8:0] = swap_s3[1] ? {stage_q[6:0], 2'b00} : accumulator_i_update[8:0];
     coefficient_i_swap = saturate_12(13'(swap_i_sum >>> 4));
-    coefficient_i_update = saturate_12(13'(coefficient_i_sum >>> 6));
     coefficient_i_next[11:6] = swap_s3[2] ? coefficient_i_swap[11:6] : coefficient_i_update[11:6];
     coefficient_i_next[5:0] = swap_s3[3] ? coefficient_i_swap[5:0] : coefficient_i_update[5:0];
     accumulator_q_next[17:9] = swap_s3[4] ? stage_q[31:23] : accumulator_q_update[17:9];
     accumulator_q_next[8:0] = swap_s3[5] ? {stage_q[22:16], 2'b00} : accumulator_q_update[8:0];
     coefficient_q_swap = saturate_12(13'(swap_q_sum >>> 4));
-    coefficient_q_update = saturate_12(13'(coefficient_q_sum >>> 6));
     coefficient_q_next[11:6] = swap_s3[6] ? coefficient_q_swap[11:6] : coefficient_q_update[11:6];
     coefficient_q_next[5:0] = swap_s3[7] ? coefficient_q_swap[5:0] : coefficient_q_update[5:0];
   end
@@ -396,26 +440,90 @@ module veq_tap
     return fine;
   endfunction
 
-  // Add a rounded term, whose guard bit is the carry of the rounding, plus an offset
-  function automatic logic signed [18:0] accumulate(
-    input logic signed [17:0] accumulator,
-    input logic [14:0]        term,
-    input logic signed [18:0] offset
+  // Complete an accumulator update from its low sum, and saturate it to 18 bits
+  // The upper five bits are the accumulator's own, one more or one less, as the low carry and the term sign say.
+  // Both outcomes of the carry are formed and saturated first, so that the carry, the latest signal, only selects.
+  function automatic logic [17:0] accumulate(
+    input logic [17:0] accumulator,
+    input logic        term_negative,
+    input logic [13:0] low
   );
-    return accumulator + 19'($signed(term[14:1])) + $signed({18'd0, term[0]}) + offset;
+    logic [4:0]  upper;
+    logic        at_top;
+    logic        at_bottom;
+    logic        step_up;
+    logic        step_down;
+    logic        overflow_if_carry;
+    logic        overflow_if_no_carry;
+    logic [17:0] update_if_carry;
+    logic [17:0] update_if_no_carry;
+    upper = accumulator[17:13];
+    at_top = upper == 5'b01111;
+    at_bottom = upper == 5'b10000;
+    step_up = ~term_negative & ~at_top;
+    step_down = term_negative & ~at_bottom;
+    overflow_if_carry = ~term_negative & at_top;
+    overflow_if_no_carry = term_negative & at_bottom;
+    update_if_carry[17:13] = upper + 5'(step_up);
+    update_if_no_carry[17:13] = upper - 5'(step_down);
+    update_if_carry[12:0] = overflow_if_carry ? {13{~upper[4]}} : low[12:0];
+    update_if_no_carry[12:0] = overflow_if_no_carry ? {13{~upper[4]}} : low[12:0];
+    return low[13] ? update_if_carry : update_if_no_carry;
   endfunction
 
-  // Saturate to 18, 16 and 12 bits
-  function automatic logic signed [17:0] saturate_18(input logic signed [18:0] value);
-    if (value > 19'sd131071) begin
-      return 18'sd131071;
+  // Complete a rounded update from its low sum, and saturate its top 13 bits to a 12-bit coefficient
+  // The rounding offset carries into bit 13 when accumulator bits 12 to 5 are all ones. With that carry, the low
+  // carry and the term sign, the upper six bits lie between one less and two more than the accumulator's own, so
+  // all four outcomes are formed and saturated from the accumulator alone, and the three carries only select.
+  // Each outcome holds its overflow flag above the five saturated upper bits.
+  function automatic logic [11:0] round_coefficient(
+    input logic [17:0] accumulator,
+    input logic        term_negative,
+    input logic [13:0] low
+  );
+    logic [3:0][5:0]  upper;
+    logic [3:0][5:0]  outcome;
+    logic             rounding_carry;
+    logic [2:0][5:0]  rounded_outcome;
+    logic [1:0][5:0]  carry_outcome;
+    logic [1:0][11:0] update;
+    for (int m = 0; m < 4; m++) begin
+      upper[m] = 6'($signed(accumulator[17:13])) + 6'(m) - 6'd1;
+      outcome[m][5] = upper[m][5] ^ upper[m][4];
+      outcome[m][4:0] = outcome[m][5] ? {upper[m][5], {4{~upper[m][5]}}} : upper[m][4:0];
     end
-    if (value < -19'sd131072) begin
-      return -18'sd131072;
+    rounding_carry = &accumulator[12:5];
+    for (int m = 0; m < 3; m++) begin
+      rounded_outcome[m] = rounding_carry ? outcome[m + 1] : outcome[m];
     end
-    return value[17:0];
+    carry_outcome[1] = term_negative ? rounded_outcome[1] : rounded_outcome[2];
+    carry_outcome[0] = term_negative ? rounded_outcome[0] : rounded_outcome[1];
+    for (int c = 0; c < 2; c++) begin
+      update[c][11:7] = carry_outcome[c][4:0];
+      update[c][6:0] = carry_outcome[c][5] ? {7{~accumulator[17]}} : low[12:6];
+    end
+    return update[low[13]];
   endfunction
 
+  // Flag for each bit of a + b + carry_in whether the sum bits below it are all zero
+  // The low bits of a sum are zero exactly when each half sum equals the carry that a zero sum beneath it passes
+  // on, which is the OR of the two operand bits below. The flags are AND prefixes of those matches (Sklansky).
+  function automatic logic [13:0] zero_below(input logic [12:0] a, input logic [12:0] b, input logic carry_in);
+    logic [12:0] agrees;
+    logic [12:0] prefix;
+    agrees = ~(a ^ b ^ {a[11:0] | b[11:0], carry_in});
+    prefix = agrees;
+    for (int level = 0; level < 4; level++) begin
+      for (int k = 0; k < 13; k++) begin
+        if (k[level]) begin
+          prefix[k] = prefix[k] & prefix[((k >> level) << level) - 1];
+        end
+      end
+    end
+    return {prefix, 1'b1};
+  endfunction
+
+  // Saturate to 16 and 12 bits
   function automatic logic signed [15:0] saturate_16(input logic signed [17:0] value);
     if (value > 18'sd32767) begin
       return 16'sd32767;
