@@ -16,4 +16,5 @@ export POST_CTS_TCL = flow/post_cts.tcl
 # Repair setup and hold with margins. Global-route parasitics read worse than placement ones, and sign-off read
 # SRAM data-pin hold 0.05 ns worse than the flow in run r03.
 export SETUP_SLACK_MARGIN = 0.1
+export VEQ_CTS_SETUP_MARGIN = 0.5
 export HOLD_SLACK_MARGIN = 0.08

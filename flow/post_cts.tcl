@@ -214,6 +214,11 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Repair setup and hold, then legalize the new cells
+# Setup is repaired to a wider margin here than at global routing, because global-route parasitics read about
+# 0.55 ns worse than these placement estimates after the tree (run r26: -0.39 ns here, -0.93 ns there), and repair
+# at global routing is slow.
+set global_route_setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(VEQ_CTS_SETUP_MARGIN)
 repair_timing_helper
 
 # Take out the rebuffer chains, then repair again without buffering moves
@@ -222,6 +227,7 @@ veq_remove_buffer_chains
 set ::env(SETUP_MOVE_SEQUENCE) "unbuffer,sizeup,swap,clone,split"
 repair_timing_helper
 unset ::env(SETUP_MOVE_SEQUENCE)
+set ::env(SETUP_SLACK_MARGIN) $global_route_setup_margin
 detailed_placement
 check_placement -verbose
 
