@@ -116,7 +116,8 @@ def test_rtl_arithmetic_matches_the_model():
         assert saturate_18(pattern) == max(-131072, min(131071, signed(pattern, 19)))
 
 
-# Survivor 1: accumulator_i_sum[13] stuck at 1 in 'value > 19'sd131071' of tap 1
+# Survivor 1 of release 1.2's draw: accumulator_i_sum[13] stuck at 1 in 'value > 19'sd131071' of tap 1, in the
+# saturation that the update loop had before its prefix adders
 
 def test_sum_bit_13_held_high_never_changes_the_saturation():
     patterns = range(1 << 19)
@@ -181,7 +182,7 @@ def test_m4_with_bit_1_held_high_in_row_6_is_seen():
     assert all(m4_rtl(m2, (6, 1, 1)) - m4_rtl(m2) in (3, 4) for m2 in found)
 
 
-# Survivor 104: writeback_start inverted in '~writeback_pending_q | writeback_start' of save_go
+# Survivor 104 of release 1.2's draw: writeback_start inverted in '~writeback_pending_q | writeback_start' of save_go
 # The save term differs only while a write-back is pending, which is ages 4 to 6 after a commit with a save
 # requested. The save then captures the accumulators within six edges of the swap, where nothing updates them,
 # so it writes row 0 of the committed profile with the kernel that was just loaded from it.
