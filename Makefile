@@ -283,10 +283,11 @@ check-cases: cases
 model-test:
 	python3 -m pytest -q tests/test_model.py tests/test_mutant_equivalence.py
 
-# Prove the kernel tap equal to release 1.2's, register by register
-.PHONY: tap-equivalence
-tap-equivalence:
-	scripts/tap_equivalence.sh "" rtl/veq_tap.sv build/tap_equivalence
+# Prove each restructured datapath module equal to release 1.2's, register by register
+EQUIVALENT_MODULES = veq_tap veq_slicer
+.PHONY: module-equivalence
+module-equivalence:
+	@for module in $(EQUIVALENT_MODULES); do scripts/module_equivalence.sh $$module || exit 1; done
 
 bench:
 	signoff run signoff/veq.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
@@ -339,7 +340,7 @@ ci-function:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory tap-equivalence
+	$(MAKE) --no-print-directory module-equivalence
 
 ci-layout: ci-place
 	$(MAKE) --no-print-directory early

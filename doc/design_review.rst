@@ -239,3 +239,69 @@ run r23 (``runs/r23_release_1_2.rst``).
      - ``ID`` has fields in the interface guide: 31:8 identifier, 7:4 metal revision, 3:0 tap count.
      - Bench reads of ``ID`` on both levels (0x56455102 on the base, 0x56455112 on metal revision 1).
      - closed
+
+A reading of the plan for the 150 MHz grade against the rest of the plan, release 1.2's files and runs, and the
+sign-off tool's documentation found H1 to H5, and a reading of release 1.2 found K1. Each is fixed in the
+specification or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 20 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - high
+     - Against the +0.10 ns bar at 6.6667 ns, release 1.2's update loop starts at -0.30 ns (S10) and -0.53 ns (S11)
+       with no donor stage, and a perfect re-cut of the forward stages still leaves about 0.65 ns to find. Port
+       stages give little through skew.
+     - A trial before any RTL change, with its stage table. S11 is restructured within its cycle (prefix adders,
+       saturated outcomes in parallel), and the tightest stages are mapped for delay. No stage is added.
+     - The trial's record (run r25), a record per attempt, and the stage table of the record run.
+     - open
+   * - H2
+     - medium
+     - The outline is fixed and the CI check holds starting utilization at 54 +/- 1%, which leaves about 21,000 um2
+       for faster mapping. Mapping the whole block for delay would grow the multipliers by more.
+     - Delay mapping is limited to the input cones of the stages that need it, and each synthesis is checked
+       against 55.0% before placement.
+     - The CI floorplan check on every landing, and the synthesis area in each run record (53.8% in r25).
+     - open
+   * - H3
+     - medium
+     - At 150 MHz release 1.2's netlist draws about 72.7 mW, leaving 3.7 mW of the 76.4 mW. Thinning the coefficient
+       copies doubles the encoder load on S5 and S11, the two worst stages.
+     - A power budget by class in the specification, held by ``make power-breakdown``. Savings from the clock side
+       and from clone sets outside S5 and S11 first.
+     - The power estimate by class at the trial's placement (run r25), and ``make power-breakdown`` of the record
+       run.
+     - open
+   * - H4
+     - medium
+     - The record and release runs cannot run together, and at release 1.2's speed the two take about 5 h 38 min,
+       beyond one session.
+     - The first full pass measures a build at 6.6667 ns, and the record run and the release run each run in a
+       session of their own.
+     - The build time in each run's record.
+     - open
+   * - H5
+     - medium
+     - With the configuration of metal revision 1 off the main line, the ``rebuilt`` entries and the views' source
+       go with it, and a release passes with release 1.2's views still committed.
+     - The ``rebuilt`` entries return to ``signoff/veq.toml``, and ``make views`` builds from the final database of
+       the eco variant.
+     - ``rebuilt`` in the record and release runs.
+     - open
+   * - K1
+     - medium
+     - Release 1.2's worst path (``g_tap[4]`` ``error_for_i_s10[0]`` to ``coefficient_i[38]``) is about 40 cells
+       deep, 12 of them a rippled carry that area mapping made of the accumulator's add.
+     - The accumulator's low 13 bits are added in Kogge-Stone prefix adders in the RTL, and S11's input cone is
+       mapped for delay. ``make tap-equivalence`` proves the new tap equal to release 1.2's.
+     - The trial's stage table and worst S11 path (run r25: 31 cells, -0.262 ns before repair), and the stage
+       table of the record run.
+     - open

@@ -62,6 +62,10 @@ module veq_slicer (
   logic [15:0]         level_q;
   logic [3:0]          index_i;
   logic [3:0]          index_q;
+  logic                raw_beyond_i;
+  logic                raw_beyond_q;
+  logic                corner_beyond_i;
+  logic                corner_beyond_q;
 
   veq_clock_gate u_gate_s7 (
     .clk         (clk),
@@ -219,8 +223,17 @@ module veq_slicer (
       index_i = index_i | (level_i[k] ? 4'(k) : 4'd0);
       index_q = index_q | (level_q[k] ? 4'(k) : 4'd0);
     end
-    error_i_negative = |(level_i & beyond_i_s9) ^ negative_i_s9;
-    error_q_negative = |(level_q & beyond_q_s9) ^ negative_q_s9;
+  end
+
+  // Take the error sign of the raw and of the corner level in parallel, and let the magnitude compare only select
+  // The compare of the two magnitudes is the latest signal of the stage, and the error signs drive every tap.
+  always_comb begin
+    raw_beyond_i = |(level_i_raw & beyond_i_s9);
+    raw_beyond_q = |(level_q_raw & beyond_q_s9);
+    corner_beyond_i = |(corner_level & beyond_i_s9);
+    corner_beyond_q = |(corner_level & beyond_q_s9);
+    error_i_negative = (move_i ? corner_beyond_i : raw_beyond_i) ^ negative_i_s9;
+    error_q_negative = (move_q ? corner_beyond_q : raw_beyond_q) ^ negative_q_s9;
   end
 
   assign decision_i = {1'b0, index_i} ^ {5{negative_i_s9}};

@@ -1,33 +1,35 @@
 #!/usr/bin/env bash
-# Kernel tap equivalence
+# Datapath module equivalence
 set -euo pipefail
 
-if [ $# -gt 3 ]; then
-  echo "usage: $0 [REFERENCE_TAP|'' [REVISED_TAP [WORK_DIR]]]" >&2
+if [ $# -lt 1 ] || [ $# -gt 4 ]; then
+  echo "usage: $0 MODULE [REFERENCE|'' [REVISED [WORK_DIR]]]" >&2
   exit 2
 fi
+module=$1
+shift
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$(realpath -m "${3:-$root/build/tap_equivalence}")
+work=$(realpath -m "${3:-$root/build/equivalence/$module}")
 mkdir -p "$work"
 
-# Take release 1.2's tap as the reference unless one is given
+# Take release 1.2's module as the reference unless one is given
 if [ -n "${1:-}" ]; then
   reference=$(realpath "$1")
 else
-  reference=$work/reference_tap.sv
-  git -C "$root" show fe3ac01:rtl/veq_tap.sv > "$reference"
+  reference=$work/reference.sv
+  git -C "$root" show "fe3ac01:rtl/$module.sv" > "$reference"
 fi
-revised=$(realpath "${2:-$root/rtl/veq_tap.sv}")
+revised=$(realpath "${2:-$root/rtl/$module.sv}")
 for file in "$reference" "$revised"; do
   if [ ! -s "$file" ]; then
-    echo "TAP EQUIVALENCE FAIL: $file not found" >&2
+    echo "EQUIVALENCE FAIL: $file not found" >&2
     exit 1
   fi
 done
-echo "tap-equivalence: reference $reference"
-echo "tap-equivalence: revised $revised"
+echo "$module equivalence: reference $reference"
+echo "$module equivalence: revised $revised"
 
-# Read the tap with its package and adder
+# Read the module with its package and adder
 sources="$root/rtl/veq_booth_pkg.sv"
 if [ -f "$root/rtl/veq_prefix_adder.sv" ]; then
   sources="$sources $root/rtl/veq_prefix_adder.sv"
@@ -47,25 +49,25 @@ endmodule
 EOF
 
 # Elaborate and flatten each version, then match registers, outputs and common nets by name
-cat > "$work/tap_equivalence.ys" << EOF
-read_slang --top veq_tap $sources $work/clock_gate_model.sv $reference
-hierarchy -top veq_tap
+cat > "$work/equivalence.ys" << EOF
+read_slang --top $module $sources $work/clock_gate_model.sv $reference
+hierarchy -top $module
 proc
 flatten
 opt_clean
 tee -q -o $work/reference_nets.txt select -list t:\$*dff* %co:+[Q] w:* %i o:* %u
 async2sync
-rename veq_tap reference
+rename $module reference
 design -stash reference_design
 
-read_slang --top veq_tap $sources $work/clock_gate_model.sv $revised
-hierarchy -top veq_tap
+read_slang --top $module $sources $work/clock_gate_model.sv $revised
+hierarchy -top $module
 proc
 flatten
 opt_clean
 tee -q -o $work/revised_nets.txt select -list t:\$*dff* %co:+[Q] w:* %i o:* %u
 async2sync
-rename veq_tap revised
+rename $module revised
 design -stash revised_design
 
 design -copy-from reference_design -as reference reference
@@ -80,10 +82,10 @@ equiv_status -assert
 EOF
 
 # Run the proof
-echo "tap-equivalence: proving in $work"
-if ! yosys -q -l "$work/yosys.log" "$work/tap_equivalence.ys" > /dev/null 2>&1; then
+echo "$module equivalence: proving in $work"
+if ! yosys -q -l "$work/yosys.log" "$work/equivalence.ys" > /dev/null 2>&1; then
   grep -E "Found [0-9]+ unproven|unproven \\\$equiv" "$work/yosys.log" | head -20 || true
-  echo "TAP EQUIVALENCE FAIL: see $work/yosys.log" >&2
+  echo "EQUIVALENCE FAIL: see $work/yosys.log" >&2
   exit 1
 fi
 
@@ -92,21 +94,21 @@ for side in reference revised; do
   sed 's#^[^/]*/##' "$work/${side}_nets.txt" | grep -v '^$' | sort > "$work/${side}_names.txt"
 done
 if ! diff "$work/reference_names.txt" "$work/revised_names.txt" > "$work/name_difference.txt"; then
-  sed 's/^/tap-equivalence: /' "$work/name_difference.txt"
-  echo "TAP EQUIVALENCE FAIL: the two versions differ in their registers or outputs" >&2
+  sed "s/^/$module equivalence: /" "$work/name_difference.txt"
+  echo "EQUIVALENCE FAIL: the two versions differ in their registers or outputs" >&2
   exit 1
 fi
 missing=0
 while read -r name; do
   if ! grep -qxF "equivalence/${name}_gate" "$work/matched.txt"; then
-    echo "tap-equivalence: $name is not compared"
+    echo "$module equivalence: $name is not compared"
     missing=$((missing + 1))
   fi
 done < "$work/revised_names.txt"
 nets=$(grep -c . "$work/revised_names.txt")
-grep -E 'Found [0-9]+ .equiv cells|proven and' "$work/status.txt" | sed 's/^ */tap-equivalence: /'
+grep -E 'Found [0-9]+ .equiv cells|proven and' "$work/status.txt" | sed "s/^ */$module equivalence: /"
 if [ "$missing" -ne 0 ]; then
-  echo "TAP EQUIVALENCE FAIL: $missing of $nets register and output nets not compared" >&2
+  echo "EQUIVALENCE FAIL: $missing of $nets register and output nets not compared" >&2
   exit 1
 fi
-echo "TAP EQUIVALENCE PASS: $nets register and output nets proven"
+echo "EQUIVALENCE PASS: $nets register and output nets proven"
