@@ -168,6 +168,45 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Take the ungated register tree from above part of its padding
+# The tree builder pads the root of the register tree with delay buffers to match the gated branches. At global
+# routing the register tree, which spans the die, came out slower than the estimate, and its S1 registers launched
+# 0.28 ns after the gated S2 registers that capture from them (run r27). Skipping the delay buffers nearest the
+# clock port moves every ungated register earlier by about 0.4 ns. S1, the port stage, has 2 ns to spare.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_regs_* [$inst getName]]} {
+    continue
+  }
+  set padding {}
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver [veq_net_driver $net]
+    if {$driver eq "" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend padding [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[$net getName] ne "clk"} {
+    continue
+  }
+  set skipped [lrange $padding end-[expr {$::env(VEQ_REGISTER_TREE_SKIP) - 1}] end]
+  if {[llength $skipped] < $::env(VEQ_REGISTER_TREE_SKIP)} {
+    error "[$inst getName] has [llength $padding] delay buffers, fewer than the $::env(VEQ_REGISTER_TREE_SKIP) to skip"
+  }
+  set kept [lrange $padding 0 end-$::env(VEQ_REGISTER_TREE_SKIP)]
+  set first [expr {[llength $kept] ? [lindex $kept end] : $inst}]
+  set input [$first findITerm A]
+  $input disconnect
+  $input connect $net
+  puts "Clocked [$first getName] from [$net getName], above [llength $skipped] of [llength $padding] delay buffers"
+  foreach buffer $skipped {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
 # Read the constraints again with the tree built, so that port budgets count from the mean clock arrival
 set ::clock_tree_built 1
 source $::env(VEQ_SDC)
