@@ -288,3 +288,23 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - not run
      - 38,490
      - r25_trial_150mhz.rst
+   * - r26
+     - 134e8b4
+     - first full pass at 6.6667 ns, stopped in the repair at global routing
+     - -0.929 (global routing)
+     - -188.3
+     - not run
+     - 0 overflow
+     - not run
+     - 38,490
+     - r26_first_full_pass.rst
+   * - r27
+     - 17a90a7
+     - prefix adders, delay mapping of five stages, wider repair margins; full pass
+     - -0.558 (global routing)
+     - -36.5
+     - not run
+     - 0 overflow
+     - not run
+     - 40,303
+     - r27_delay_mapping_and_prefix_adders.rst

@@ -1,11 +1,15 @@
 # Oloron-VEQ
 
 Oloron-VEQ (`veq`) is the decision-directed Volterra equalizer of a 1024-QAM microwave backhaul modem, hardened as
-one flat IHP SG13G2 block at 137.5 MHz. It takes one complex symbol per cycle from carrier recovery on the west edge,
+one flat IHP SG13G2 block, signed off at 137.5 MHz up to release 1.2 and being moved to 150 MHz in release 1.3. It takes one complex symbol per cycle from carrier recovery on the west edge,
 multiplies two linear taps, two third-order and one fifth-order memory tap, slices the sum for QPSK through
 1024-QAM (square and cross), adapts every coefficient by sign-error LMS, and passes equalized samples and hard
 decisions to the LDPC demapper on the east edge. Kernels for 16 profiles sit in four 64x64 single-port SRAMs and are
 swapped at frame boundaries.
+
+**Release 1.3, the 150 MHz grade, is in progress and not signed off.** It is a new base-layer build at a core
+period of 6.6667 ns with metal revision 1 folded into the RTL, bit and cycle exact, in release 1.2's outline and pins.
+What has landed for it and what is open is listed under Closed and open; the runs are r25 to r28.
 
 **Release 1.2 is commit fe3ac01.** It gives release 1.1's block 100 spare groups in its base layers and makes a
 first functional change on them in metal alone, metal revision 1 (`ID` reads 0x56455112 and `STATUS` bit 13 flags a
@@ -18,6 +22,7 @@ guide is `doc/integration.rst`.
 
 | Release | Commit | Sign-off of record | Release run | Power on the workload | Worst setup, functional, slow | Worst hold |
 |---|---|---|---|---|---|---|
+| 1.3 (150 MHz grade) | in progress | not yet | not yet | not yet | not yet | not yet |
 | 1.2 base (spare cells) | fe3ac01 | r23 | r24 | 66.59 mW | +0.179 ns | +0.054 ns |
 | 1.2 metal revision 1 (hand-off) | fe3ac01 | r23 | r24 | 66.64 mW | +0.177 ns | +0.055 ns |
 | 1.1 | cd3e4d1 | r21 | r22 | 65.61 mW | +0.146 ns | +0.055 ns |
@@ -26,7 +31,9 @@ guide is `doc/integration.rst`.
 Release 1.2 is rebuilt and judged from a fresh clone beside this checkout, with an empty `build/`, by
 `git checkout fe3ac01` and `make release SIGNOFF_JOBS=14`. Release 1.1 is rebuilt the same way with
 `git checkout cd3e4d1`, and release 1.0 with `git checkout c382462`. All three commits' `release` targets build the
-views before sign-off.
+views before sign-off. Beside the lock of release 1.3, which holds metal revision 1's testbench and cases, the `lock`
+item of those three commits differs in `tb/veq_tb.sv` and in `tests/cases/bringup.stim` and `bypass.stim`; every other
+item is judged as it was.
 
 ![Block by unit](doc/images/units.png)
 
@@ -109,12 +116,21 @@ committed in `views/` and compared with a fresh build by sign-off; the integrati
 assumed TopMetal2 grid; release 1.0 (runs r16 and r17) and release 1.1 (runs r21 and r22) at 65.61 mW. For
 release 1.2: the spare-cell plan in the specification, the interface's `ID` fields and `STATUS.output_clipped`, review
 findings G1 to G5 in `doc/design_review.rst`; 100 spare groups placed after global placement and held by the
-floorplan check (seen failing on nine broken databases); the patches of metal revision 1 under `eco/mr1/` with the
+floorplan check (seen failing on nine broken databases); on the release 1.2 commit, the patches of metal revision 1 under `eco/mr1/` with the
 patched bench (the `clipflag` test), coverage and mutants; the metal-only ECO stage `make mr1`; both levels judged by
 `make signoff`; the record run r23 (`SIGNOFF PASS veq: 29 passed`, `SIGNOFF PASS veq_mr1: 31 passed`, both with
 `--record`); and the release run r24, one `make release` at fe3ac01 from an empty `build/` (`SIGNOFF PASS veq: 30
 passed`, `SIGNOFF PASS veq_mr1: 32 passed`, both with `--release`), each level with every own check passing.
-`make ci` runs the function checks, the patched bench of metal revision 1, and the flow through global placement.
+`make ci` runs the function checks and the flow through global placement.
+
+For release 1.3 (the 150 MHz grade), closed so far: metal revision 1 folded into the RTL, model, testbench, cases and
+design description, which equal the locked bench and cases, with `eco/mr1/`, its flow stage and its sign-off
+configuration left on the release 1.2 commit; the 6.6667 ns core period in the constraints and the grade's goals in
+`signoff/veq.toml`; the 150 MHz power budget by class in the specification, held by `make power-breakdown`; the stage
+table and power estimate of a placed database (`make placed-stages`, `make placed-power`); the trial at 6.6667 ns
+before any RTL change (run r25); the update loop restructured with prefix adders and parallel saturation, and the
+slicer's error sign taken in parallel, each proven equal to release 1.2's module (`make module-equivalence`); delay
+mapping of the tightest stages' input cones; the review rows H1 to H5 and K1.
 
 Open, each a listed weakness rather than a failed check (see also `doc/release.rst`):
 - Release 1.2: the SRAM pin registers in the south rows of the middle band are about 150 um from a spare group,
@@ -125,14 +141,20 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
   it serves only `equiv` and `rtl`. `frozen` counts 2 cells removed, taken to be the two tie cells left with no net,
   while its base-layer item passes. The change logic `eco/mr1/delta.sv` is proved only as part of the whole by
   `equiv` and `rtl`.
-- Mutant survivors 1, 23, 26 (all) and 104 (control) are equivalent. `tests/test_mutant_equivalence.py` checks 1, 23
-  and 26 exhaustively at the function level, and 104 partly, the rest of its argument being a reading of the RTL.
+- Mutant survivors 23 and 26 (all) are equivalent, and `tests/test_mutant_equivalence.py` checks both exhaustively
+  at the function level. Release 1.2's draw also left 1 (all) and 104 (control), whose tests stay; the new update
+  loop removed the code of 1, and the draw of the folded RTL no longer picks 104.
+- Release 1.3: the testbench runs `clk` at 6.65 ns, not 6.6667 ns, because at a 3 to 1 ratio with `cfg_clk` its
+  request planner finds no launch edge 1 ns clear of `clk` (see the specification, Clocks and modes). The workload's
+  power then reads about 0.25% high.
+- Release 1.3: not yet signed off. Run r26, the first full pass, was stopped at global routing; runs r27 and r28
+  are the passes with the RTL and flow changes (see `runs/index.rst`). RTL freeze of the grade is not declared yet.
 - The switch state and the waiting flag take the core reset synchronously, so a reset pulse in test mode with the
   clocks stopped does not clear them. The bench does not read STATUS after such a pulse alone.
 - `base_kernel` in the case generator was written for three linear taps, so at two the fifth-order tap of the older
   cases gets a near-zero coefficient. The tap sweep and the fifth-order ring section of `bringup` cover every tap.
 - Tap 1's term gate had no delay padding to remove, so its error signs still launch after its coefficients capture;
-  its update path is the worst setup path of the block (+0.146 ns in run r21).
+  its update path was the worst setup path of release 1.1 (+0.146 ns in run r21).
 - The clone sets hold 504 registers more than `ceil(loads / 16)` copies would need, 360 of them in the coefficient
   sets that the RTL copies once per multiply, roughly 4 mW on the workload. Release 1.1 leaves the RTL as it is.
 - The gated nets are built as H-trees below their gates without clustering, so they hold more levels and buffers
@@ -154,19 +176,18 @@ module in `$PYTHON_EXE`), the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with p
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model unit tests, case regeneration check, bench, coverage and mutants, beside the flow through global placement with its checks and the early sign-off |
-| `make signoff` | everything from a clean checkout to the base's GDS and metal revision 1's in `build/veq/`, then the views of metal revision 1, `signoff run` of both levels (`signoff/veq.toml`, `signoff/veq_mr1.toml`) and every own check on each |
-| `make release` | as `make signoff`, with the release bars (`--release`), which allow nothing open and compare the figures with `runs/signoff.csv`; run r24 (release 1.2) took 3 h 34 min from an empty `build/`: 2 h 23 min to the base's GDS at 8 threads, 23 min for metal revision 1, 9 for the views, and 17 and 22 min for each level's sign-off at 14 jobs with its own checks |
-| `make mr1` | metal revision 1 on the base's final database: applies `eco/mr1/*.patch` to a copy under `build/veq/mr1/`, resynthesizes it, maps `eco/mr1/delta.sv` onto the spares and routes the change |
-| `make bench-mr1` | the patched bench: `signoff run signoff/veq_mr1.toml --only lock,design,bench` |
-| `make signoff-level LEVEL=base` or `LEVEL=mr1` | the sign-off and own checks of one level |
-| `make spares-picture` | the spare groups over metal revision 1, with the spares that it uses |
+| `make ci` | the test command: model unit tests, case regeneration check, bench, coverage and mutants, the module equivalence proofs, beside the flow through global placement with its checks and the early sign-off |
+| `make signoff` | everything from a clean checkout to the GDS after the ECO in `build/veq/`, then the views, `signoff run signoff/veq.toml` and every own check |
+| `make release` | as `make signoff`, with the release bars (`--release`), which allow nothing open and compare the figures with `runs/signoff.csv`; run r24 (release 1.2, with metal revision 1) took 3 h 34 min from an empty `build/` |
+| `make module-equivalence` | proves the restructured tap and slicer equal to release 1.2's, register by register |
+| `make placed-stages`, `make placed-power` | the stage table at the slow corner and the power by class of a placed database (`PLACED_ODB`, default `3_place.odb`) |
+| `make spares-picture` | the spare groups over the final block |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | `signoff run signoff/veq.toml --only lock,design,bench,coverage,mutants` |
 | `make place`, `make cts`, `make route`, `make finish`, `make eco` | the flow up to each stage; `finish` ends with the GDS of the routed block, `eco` with the GDS after the post-route ECO, whose rounds each read the previous round's extraction |
 | `make check-floorplan` | floorplan, pin, macro and scan targets on the placed database |
-| `make stage-check`, `make reset-check`, `make scan-check`, `make fanout-check`, `make outline-check`, `make power-sources-check`, `make power-breakdown` | the own checks on the final database, netlist or GDS of `LEVEL=base` (default) or `LEVEL=mr1`; the stage table, the fanout list and the power breakdown read sign-off's parasitics, and the breakdown also its workload activity |
-| `make views` | hand-off views of metal revision 1 (GDS, LEF, Liberty per corner, netlists, SPEF, SDC, pin orders) and their consistency check |
+| `make stage-check`, `make reset-check`, `make scan-check`, `make fanout-check`, `make outline-check`, `make power-sources-check`, `make power-breakdown` | the own checks on the final database, netlist or GDS; the stage table, the fanout list and the power breakdown read sign-off's parasitics, and the breakdown also its workload activity and the power budget |
+| `make views` | hand-off views of the block after the ECO (GDS, LEF, Liberty per corner, netlists, SPEF, SDC, pin orders) and their consistency check |
 | `make integration-figures`, `make units-picture` | the measured figures and the unit picture of the integration guide |
 
 A run in another work folder is built with `make eco WORK_HOME=build/NAME` and judged with
@@ -186,6 +207,5 @@ inputs changed in content.
 | `flow/`, `scripts/` | flow settings and scripts, own checks |
 | `pins/` | west and east pin orders (hand-off) |
 | `views/` | committed hand-off views: abstract, slow and fast timing models (generated by `make views`) |
-| `signoff/` | sign-off configurations of the base and metal revision 1, their shared settings and the locked limits |
-| `eco/mr1/` | metal revision 1: patches of the RTL, model, bench and design description, the change logic and its connections |
+| `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and run records |
