@@ -1,6 +1,77 @@
 Oloron-VEQ releases
 ===================
 
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 is the 150 MHz grade: a new base-layer build whose core clock runs at 6.6667 ns at the slow corner with
+OCV, carrying release 1.2's hand-off function (metal revision 1) bit and cycle exact, in the same outline, pins, pin
+orders and SRAM places, with the same spare-cell plan. It is not signed off yet, and RTL freeze is not declared.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- **Metal revision 1 in the sources** (commit ff3ca72). The patches of ``eco/mr1/`` are applied to the RTL, model,
+  testbench, case generator and design description, and the testbench and cases equal the locked ones. ``ID`` keeps
+  0x56455112, because the grade changes nothing that firmware sees. ``eco/mr1/``, its flow stage and its sign-off
+  configuration stay on the release 1.2 commit, and the ``rebuilt`` entries and the views' source return to the
+  block after the ECO.
+- **Core period 6.6667 ns** (commit 96481c8). The crossing, reset and scan-enable bounds take the core period, so
+  they follow it. Shift, ``cfg_clk`` and the port budgets in ns are unchanged. ``signoff/veq.toml`` carries the
+  grade's goals: period, setup +0.10 ns at the slow corner in functional mode, hold +0.03 ns, 76.4 mW.
+- **Testbench clock 6.65 ns** (commit cc13573). At 6.6667 ns the testbench found no ``cfg_clk`` edge 1 ns clear of
+  ``clk`` to launch a register request from in the ``bistport+clipflag`` run, because the two clocks stand at 3 to 1
+  within 0.001 ns.
+- **Power budget by class** (commit 3a3175e), in the specification, held by ``make power-breakdown``.
+- **Update loop** (commit e6b78e7), for the stage-table line ``S11 -0.262 g_tap[3].coefficient_i[37]`` of run r25
+  before the repair (K1). The low 13 bits of each update are added in Kogge-Stone prefix adders with the term's
+  guard bit as carry-in, the rounding offset is added to the accumulator, which settles early, and the saturated
+  upper outcomes are formed from the accumulator alone, so that the carries only select. S10 forms the negated terms
+  beside their adders. In run r27, S11 read +0.440 ns at placement before the repair.
+- **Delay mapping by stage** (commits e6b78e7 and 5f11907), for the lines ``S2 -0.307``, ``S3 -0.254``, ``S4
+  -0.157``, ``S8 -0.079`` and ``S11 -0.262`` of run r25. ABC relaxes an unreachable required time to its own worst
+  path, which in the flat block is a reset select from ``test_mode``, so every stage was mapped for area below it and
+  a delay target changed nothing. Each listed stage's input cone is now mapped alone first. S5 is left out, because
+  its multipliers would cost 7,500 um2 and the repair closes them.
+- **Slicer error sign** (commit 5f11907), for the line ``S10 update 0.194 g_tap[4].error_for_q_s10[1]`` of run r27
+  after the repair. The error signs of the raw and of the corner level are taken in parallel, and the magnitude
+  compare only selects. ``make module-equivalence`` proves the slicer equal to release 1.2's.
+- **Repair margins** (commit 17a90a7): 0.3 ns after placement and 0.5 ns after the tree, because run r26 read
+  0.54 ns worse at global routing than after the tree.
+- **Register tree** (commit c2540a0): the ungated register tree is clocked from above two of the three delay buffers
+  that the tree builder put at its root, because in run r27 its S1 registers launched 0.26 to 0.28 ns after the
+  gated S2 registers that capture from them at global routing.
+
+Runs so far
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it tried
+     - Result
+   * - r25
+     - trial placement before any RTL change
+     - 53.8% starting utilization; worst -0.31 ns before the repair, -0.13 ns after; 61.7 mW at placement
+   * - r26
+     - first full pass on r25's netlist
+     - -0.39 ns after the tree, -0.93 ns at global routing; stopped there
+   * - r27
+     - prefix adders, delay mapping of five stages, wider margins
+     - 54.3%; every stage +0.19 ns or better at placement; -0.14 ns after the tree, -0.56 ns at global routing
+   * - r28
+     - slicer error sign, delay mapping of S9 and S10, register tree above its padding
+     - 54.7% starting utilization; in progress
+
+Checked and not checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Checked: the lock, bench, coverage and mutants on the folded and restructured RTL (survivors 23 and 26, both
+equivalent); the equivalence of the new tap and slicer with release 1.2's, each seen failing on a broken copy; the
+synthesis area against 55.0% before each placement. Not yet run at 6.6667 ns: detailed routing, the ECO, sign-off,
+the views and every own check on a routed block.
+
 Release 1.2
 -----------
 
