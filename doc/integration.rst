@@ -304,6 +304,17 @@ orders, the supply pins and straps, the feed points, the clock ports and the sca
 on the scan chains, so each core chain is 13 flops longer (677 or 678 flops, against 664 or 665 before), and the
 spare cells draw about 1 mW.
 
+Release 1.3, the 150 MHz grade
+------------------------------
+
+Release 1.3 runs ``clk`` at 150 MHz (6.6667 ns) with release 1.2's hand-off function, so it drops into the same slot
+of the modem floorplan. What stays: the outline, the pins and their shapes and layers, the pin orders, the SRAM
+places, the supply pins and straps, the feed points, ``ID`` (0x56455112) and the whole register map. What you will see
+change is the timing: the Liberty models are rebuilt for the 150 MHz block, the power on the workload rises toward
+the grade's budget of 76.4 mW, and the clock insertion delay and skew move with the new tree. The grade is not
+signed off yet, so the views committed in ``views/`` are still those of release 1.2's metal revision 1, and the
+figures below are release 1.2's.
+
 Hand-off views
 --------------
 
@@ -452,8 +463,8 @@ To measure them again on a new run, run from the repository:
 
 .. code-block:: text
 
-   make integration-figures LEVEL=mr1
-   make power-sources-check LEVEL=mr1
+   make integration-figures
+   make power-sources-check
    make units-picture
 
 ``make integration-figures`` runs ``scripts/clock_report.tcl`` on the final database with sign-off's parasitics,
