@@ -308,3 +308,13 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - not run
      - 40,303
      - r27_delay_mapping_and_prefix_adders.rst
+   * - r28
+     - c2540a0
+     - slicer error sign, delay mapping of S9 and S10, register tree above two delay buffers; full pass
+     - -0.280 (global routing)
+     - -21.6
+     - not run
+     - 0 overflow
+     - not run
+     - 41,037
+     - r28_slicer_and_register_tree.rst
