@@ -269,8 +269,9 @@ specification or the flow.
        for faster mapping. Mapping the whole block for delay would grow the multipliers by more.
      - Delay mapping is limited to the input cones of the stages that need it, and each synthesis is checked
        against 55.0% before placement.
-     - The CI floorplan check on every landing, and the synthesis area in each run record (53.8% in r25).
-     - open
+     - The CI floorplan check on every landing, and the synthesis area in each run record (53.8% in r25, 54.3% in
+       r27, 54.7% in r28, each checked before placement).
+     - closed
    * - H3
      - medium
      - At 150 MHz release 1.2's netlist draws about 72.7 mW, leaving 3.7 mW of the 76.4 mW. Thinning the coefficient
