@@ -13,9 +13,6 @@ export PRE_CTS_TCL = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 
-# Delay buffers skipped at the root of the ungated register tree, of the three that the tree builder put there
-export VEQ_REGISTER_TREE_SKIP = 2
-
 # Repair setup and hold with margins. Global-route parasitics read worse than placement ones, and sign-off read
 # SRAM data-pin hold 0.05 ns worse than the flow in run r03.
 export SETUP_SLACK_MARGIN = 0.1

@@ -168,11 +168,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the ungated register tree from above part of its padding
+# Take the ungated register tree from above its padding
 # The tree builder pads the root of the register tree with delay buffers to match the gated branches. At global
 # routing the register tree, which spans the die, came out slower than the estimate, and its S1 registers launched
-# 0.28 ns after the gated S2 registers that capture from them (run r27). Skipping the delay buffers nearest the
-# clock port moves every ungated register earlier by about 0.4 ns. S1, the port stage, has 2 ns to spare.
+# 0.28 ns after the gated S2 registers that capture from them (run r27), and still 0.10 ns after with two of four
+# buffers skipped (run r28). With all of them skipped, a fresh global route of run r28's tree read a total of
+# -44.1 ns against -58.9 ns, with S2 off the worst paths. S1, the port stage, has 2 ns to spare.
 foreach inst [$block getInsts] {
   if {![string match clkbuf_regs_* [$inst getName]]} {
     continue
@@ -187,20 +188,14 @@ foreach inst [$block getInsts] {
     lappend padding [$driver getInst]
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {[$net getName] ne "clk"} {
+  if {[$net getName] ne "clk" || ![llength $padding]} {
     continue
   }
-  set skipped [lrange $padding end-[expr {$::env(VEQ_REGISTER_TREE_SKIP) - 1}] end]
-  if {[llength $skipped] < $::env(VEQ_REGISTER_TREE_SKIP)} {
-    error "[$inst getName] has [llength $padding] delay buffers, fewer than the $::env(VEQ_REGISTER_TREE_SKIP) to skip"
-  }
-  set kept [lrange $padding 0 end-$::env(VEQ_REGISTER_TREE_SKIP)]
-  set first [expr {[llength $kept] ? [lindex $kept end] : $inst}]
-  set input [$first findITerm A]
+  set input [$inst findITerm A]
   $input disconnect
   $input connect $net
-  puts "Clocked [$first getName] from [$net getName], above [llength $skipped] of [llength $padding] delay buffers"
-  foreach buffer $skipped {
+  puts "Clocked [$inst getName] from [$net getName], above [llength $padding] delay buffers"
+  foreach buffer $padding {
     set output [[$buffer findITerm X] getNet]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
