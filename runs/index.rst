@@ -300,7 +300,7 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - r26_first_full_pass.rst
    * - r27
      - 17a90a7
-     - prefix adders, delay mapping of five stages, wider repair margins; full pass
+     - prefix adders, delay mapping of five stages, wider repair margins; stopped in detailed routing
      - -0.558 (global routing)
      - -36.5
      - not run

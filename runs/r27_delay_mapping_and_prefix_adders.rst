@@ -124,3 +124,7 @@ three delay buffers (0.57 ns) at the root of the register tree to match the gate
 the register tree, which spans the die, came out 0.26 to 0.28 ns slower than those branches instead.
 Run r28 clocks the register tree from above two of the three delay buffers and takes the slicer's error sign in
 parallel for the S10 update registers.
+
+Detailed routing converged to no violations in its first pass (12,705 after the first iteration) and was in its
+second pass, after the antenna repair, when the run was stopped at 01:52 to give its cores to run r29. The ECO,
+sign-off and the build time of a whole pass were not reached.
