@@ -311,10 +311,20 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
    * - r28
      - c2540a0
      - slicer error sign, delay mapping of S9 and S10, register tree above two delay buffers; full pass
-     - -0.280 (global routing)
-     - -21.6
+     - +0.16 (routed, flow's report); +0.047 (first ECO round's extraction)
+     - 0.0 (routed)
+     - +0.008 (first ECO round, fast corner)
+     - 0 overflow
+     - 0 router violations
+     - 41,037
+     - r28_slicer_and_register_tree.rst
+   * - r29
+     - 0c79fe6
+     - register tree above all of its delay buffers; full pass
+     - -0.249 (global routing)
+     - -14.4
      - not run
      - 0 overflow
      - not run
      - 41,037
-     - r28_slicer_and_register_tree.rst
+     - r29_register_tree_unpadded.rst

@@ -106,3 +106,16 @@ failing endpoints are S2's ``m2_s2`` and ``m2_code_s2`` registers (-0.29 to -0.3
 delay buffers left at the root (about 0.3 ns) is the next step for S2. S1 has 2.16 ns to spare, and the same 0.3 ns
 is taken from every path out of a gated branch into an ungated register, among them the output stage (forward S10,
 +1.36 ns at placement); the other such paths were not listed in this run.
+
+Routing and the ECO
+-------------------
+
+Detailed routing took 56 minutes in three passes (the second and third after antenna repair) and ended with no
+violations and no antenna violation. The flow's own report of the routed block, with both corners loaded and
+OpenROAD's extraction, read a worst setup slack of +0.16 ns and no negative total, so the routes came out about
+0.44 ns better than the global-route estimate on the same endpoints.
+
+The first ECO round, timed on the routed block's extraction with one corner per session, read +0.047 ns setup at the
+slow corner (``g_tap[4].product_qi_s5[22]``, 4 endpoints under the round's 0.15 ns margin) and +0.008 ns hold at the
+fast corner. Its setup repair took the worst to +0.099 ns with two buffers, one resize and one pin swap, and its hold
+repair inserted 19 cells.
