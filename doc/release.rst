@@ -38,9 +38,10 @@ What changed and why
   compare only selects. ``make module-equivalence`` proves the slicer equal to release 1.2's.
 - **Repair margins** (commit 17a90a7): 0.3 ns after placement and 0.5 ns after the tree, because run r26 read
   0.54 ns worse at global routing than after the tree.
-- **Register tree** (commit c2540a0): the ungated register tree is clocked from above two of the three delay buffers
+- **Register tree** (commits c2540a0 and 0c79fe6): the ungated register tree is clocked from above the delay buffers
   that the tree builder put at its root, because in run r27 its S1 registers launched 0.26 to 0.28 ns after the
-  gated S2 registers that capture from them at global routing.
+  gated S2 registers that capture from them at global routing, and still 0.10 ns after with two of four skipped in
+  run r28.
 
 Runs so far
 ~~~~~~~~~~~
@@ -61,16 +62,22 @@ Runs so far
      - prefix adders, delay mapping of five stages, wider margins
      - 54.3%; every stage +0.19 ns or better at placement; -0.14 ns after the tree, -0.56 ns at global routing
    * - r28
-     - slicer error sign, delay mapping of S9 and S10, register tree above its padding
-     - 54.7% starting utilization; in progress
+     - slicer error sign, delay mapping of S9 and S10, register tree above two of its delay buffers
+     - 54.7% starting utilization; every stage +0.29 ns or better at placement; +0.16 ns after the tree, -0.28 ns at
+       global routing, +0.16 ns routed (flow's report), +0.047 ns setup and +0.008 ns hold in the first ECO round's
+       extraction
+   * - r29
+     - register tree above all of its delay buffers
+     - -0.25 ns at global routing (97 endpoints, worst in S5); not routed in this session
 
 Checked and not checked
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Checked: the lock, bench, coverage and mutants on the folded and restructured RTL (survivors 23 and 26, both
 equivalent); the equivalence of the new tap and slicer with release 1.2's, each seen failing on a broken copy; the
-synthesis area against 55.0% before each placement. Not yet run at 6.6667 ns: detailed routing, the ECO, sign-off,
-the views and every own check on a routed block.
+synthesis area against 55.0% before each placement; detailed routing with no violations and the first ECO round
+(run r28). Not yet run at 6.6667 ns: sign-off, the views and every own check on a routed block, and so the power on
+the workload of a routed block and a whole pass's build time.
 
 Release 1.2
 -----------

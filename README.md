@@ -9,7 +9,8 @@ swapped at frame boundaries.
 
 **Release 1.3, the 150 MHz grade, is in progress and not signed off.** It is a new base-layer build at a core
 period of 6.6667 ns with metal revision 1 folded into the RTL, bit and cycle exact, in release 1.2's outline and pins.
-What has landed for it and what is open is listed under Closed and open; the runs are r25 to r28.
+What has landed for it and what is open is listed under Closed and open; the runs are r25 to r29, and the figures
+named for them come from the commits in `runs/index.rst`.
 
 **Release 1.2 is commit fe3ac01.** It gives release 1.1's block 100 spare groups in its base layers and makes a
 first functional change on them in metal alone, metal revision 1 (`ID` reads 0x56455112 and `STATUS` bit 13 flags a
@@ -147,8 +148,12 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
 - Release 1.3: the testbench runs `clk` at 6.65 ns, not 6.6667 ns, because at a 3 to 1 ratio with `cfg_clk` its
   request planner finds no launch edge 1 ns clear of `clk` (see the specification, Clocks and modes). The workload's
   power then reads about 0.25% high.
-- Release 1.3: not yet signed off. Run r26, the first full pass, was stopped at global routing; runs r27 and r28
-  are the passes with the RTL and flow changes (see `runs/index.rst`). RTL freeze of the grade is not declared yet.
+- Release 1.3: not yet signed off, and RTL freeze is not declared. No pass at 6.6667 ns has reached sign-off yet:
+  run r26 was stopped at global routing and r27 in detailed routing; run r28 routed with no violations at +0.16 ns
+  in the flow's own report and +0.047 ns setup, +0.008 ns hold in its first ECO round's extraction, and r29 (the
+  register tree above all its padding) had reached detailed routing when this README was written. The build time
+  of a whole pass (review H4), the routed power against the budget (H3), the views of the grade (H5) and the record
+  and release runs are open (see `runs/index.rst` and `doc/release.rst`).
 - The switch state and the waiting flag take the core reset synchronously, so a reset pulse in test mode with the
   clocks stopped does not clear them. The bench does not read STATUS after such a pulse alone.
 - `base_kernel` in the case generator was written for three linear taps, so at two the fifth-order tap of the older
