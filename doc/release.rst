@@ -64,8 +64,8 @@ Runs so far
    * - r28
      - slicer error sign, delay mapping of S9 and S10, register tree above two of its delay buffers
      - 54.7% starting utilization; every stage +0.29 ns or better at placement; +0.16 ns after the tree, -0.28 ns at
-       global routing, +0.16 ns routed (flow's report), +0.047 ns setup and +0.008 ns hold in the first ECO round's
-       extraction
+       global routing, +0.16 ns routed (flow's report); after three ECO rounds +0.093 ns setup and +0.037 ns hold on
+       the ECO's extraction, worst in tap 4's S5 products
    * - r29
      - register tree above all of its delay buffers
      - -0.25 ns at global routing (97 endpoints, worst in S5); not routed in this session

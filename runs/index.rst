@@ -311,9 +311,9 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
    * - r28
      - c2540a0
      - slicer error sign, delay mapping of S9 and S10, register tree above two delay buffers; full pass
-     - +0.16 (routed, flow's report); +0.047 (first ECO round's extraction)
+     - +0.093 (after three ECO rounds, the ECO's extraction)
      - 0.0 (routed)
-     - +0.008 (first ECO round, fast corner)
+     - +0.037 (after three ECO rounds)
      - 0 overflow
      - 0 router violations
      - 41,037

@@ -119,3 +119,36 @@ The first ECO round, timed on the routed block's extraction with one corner per 
 slow corner (``g_tap[4].product_qi_s5[22]``, 4 endpoints under the round's 0.15 ns margin) and +0.008 ns hold at the
 fast corner. Its setup repair took the worst to +0.099 ns with two buffers, one resize and one pin swap, and its hold
 repair inserted 19 cells.
+
+Each round is timed afresh on its own extraction. The rounds ended as follows (``6_eco_N.status``), each short of
+the 0.12 ns setup target that ends them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup margin
+     - Setup after (ns)
+     - Hold after (ns)
+     - Slew and capacitance violations
+   * - 1
+     - 0.15
+     - +0.078
+     - +0.038
+     - 1
+   * - 2
+     - 0.20
+     - +0.079
+     - +0.038
+     - 0
+   * - 3
+     - 0.25
+     - +0.093
+     - +0.037
+     - 0
+
+The worst endpoint stayed tap 4's ``product_qi_s5`` (S5) through the rounds. Round 2 read +0.109 ns on its own
+estimate before its reroute and +0.079 ns on the fresh extraction after it. S5 is not mapped for delay, and
+mapping it would cost about 7,500 um2, which the 55.0% limit of the floorplan check no longer allows at 54.7%.
+The final report, GDS, views and sign-off of this run were running at 03:50, when this record was last written,
+so their figures are not here.

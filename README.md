@@ -150,7 +150,8 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
   power then reads about 0.25% high.
 - Release 1.3: not yet signed off, and RTL freeze is not declared. No pass at 6.6667 ns has reached sign-off yet:
   run r26 was stopped at global routing and r27 in detailed routing; run r28 routed with no violations at +0.16 ns
-  in the flow's own report and +0.047 ns setup, +0.008 ns hold in its first ECO round's extraction, and r29 (the
+  in the flow's own report, and after three ECO rounds read +0.093 ns setup and +0.037 ns hold on its own
+  extraction, short of the +0.10 ns bar, with tap 4's S5 products the worst; r29 (the
   register tree above all its padding) had reached detailed routing when this README was written. The build time
   of a whole pass (review H4), the routed power against the budget (H3), the views of the grade (H5) and the record
   and release runs are open (see `runs/index.rst` and `doc/release.rst`).
