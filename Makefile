@@ -187,7 +187,7 @@ stage-check:
 # Sign-off of the block after the ECO, then every check of the project's own, failing at the end if any failed
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-OWN_CHECKS = stage-check reset-check scan-check fanout-check outline-check power-sources-check power-breakdown
+OWN_CHECKS = stage-check reset-check scan-check fanout-check outline-check lef-compare power-sources-check power-breakdown
 
 # Power of the signed-off block by class and by unit on the workload, at the typical corner of sign-off's power run
 POWER_OUT ?= $(SIGNOFF_OUT)
@@ -320,6 +320,16 @@ OUTLINE_GDS ?= $(LEVEL_RESULTS)/6_final.gds
 PYTHON_EXE ?= python3
 outline-check:
 	OUTLINE_GDS=$(OUTLINE_GDS) $(PYTHON_EXE) scripts/check_outline.py
+
+# Outline, pins and pin layers of the grade's abstract against release 1.2's, so that it drops into the same slot
+LEF_REFERENCE_COMMIT ?= fe3ac01
+LEF_CANDIDATE ?= $(WORK_HOME)/views/veq.lef
+.PHONY: lef-compare
+lef-compare:
+	@mkdir -p $(LEVEL_REPORTS)
+	git show $(LEF_REFERENCE_COMMIT):views/veq.lef > $(LEVEL_REPORTS)/veq_$(LEF_REFERENCE_COMMIT).lef
+	python3 scripts/lef_compare.py $(LEVEL_REPORTS)/veq_$(LEF_REFERENCE_COMMIT).lef $(LEF_CANDIDATE) \
+	  $(LEVEL_REPORTS)/lef_compare.txt
 
 # Four-state reset check and scan shift through every chain, both on the final netlist
 SIM_DIR ?= $(WORK_HOME)/sim

@@ -94,11 +94,14 @@ foreach net [$block getNets] {
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 3
 
-# Remove series chains of single-load buffers on failing setup paths
+# Remove series chains of single-load buffers on setup paths inside this round's margin
 # Setup repair can string dozens of buffers in series on one path, and the chain then becomes the critical path
-# itself. Only runs of at least four are taken, so that a buffer that carries a net across the die stays.
+# itself. Only runs of at least four are taken, so that a buffer that carries a net across the die stays. Paths up
+# to the round's margin count, not only failing ones: on the routed block of run r28, after three rounds, the
+# worst paths (+0.09 to +0.18 ns) still ran through five sg13g2_buf_1 in series (0.56 ns) that no round removed.
 set chain_buffers [dict create]
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay max -slack_max $::env(VEQ_ECO_SETUP_MARGIN) -group_path_count 100000 \
+    -endpoint_path_count 1] {
   set run {}
   foreach point [concat [get_property $path_end points] {{}}] {
     set single_load_buffer 0
