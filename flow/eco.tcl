@@ -144,6 +144,48 @@ global_route -start_incremental
 # A new net has no extracted wire, and sg13g2_buf_1 on a long one reads far slower once routed.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 
+set upsized [dict create]
+
+# Upsize the clock buffers whose sinks read a clock-pin slew over 0.22 ns at the slow corner
+# Sign-off holds the clock-pin slew at the typical corner to 150 ps, and the ECO loads only the slow and fast corners.
+# On run r28's routed block, with sign-off's parasitics, the clock pins over 125 ps at the typical corner read 1.59 to
+# 1.64 times that at the slow corner (0.250 ns for 0.157 ns at the worst, five pins over 150 ps behind one
+# sg13g2_buf_4 leaf whose seven sinks spread over 340 um), so 0.22 ns at the slow corner stands for about 135 ps at
+# the typical one. The buffer takes the next size of its family, twice its drive, so that the branch's insertion
+# delay moves as little as it can; a clock gate, or a buffer with no larger size, is reported and left alone.
+set clock_upsized 0
+set clock_slow_pins 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= 0.22} {
+    continue
+  }
+  incr clock_slow_pins
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "Clock pin [get_full_name $pin] at $slew ns has no single driving pin"
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[dict exists $upsized $name]} {
+    continue
+  }
+  if {[[get_lib_cells -of_objects $cell] is_buffer] && [regexp {^(.*_)([0-9]+)$} $master - family size]
+      && [llength [get_lib_cells -quiet */${family}[expr {2 * $size}]]]} {
+    set bigger ${family}[expr {2 * $size}]
+    replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+    dict set upsized $name $bigger
+    incr clock_upsized
+    puts "Upsized clock buffer $name from $master to $bigger for [get_full_name $pin] at $slew ns"
+  } else {
+    dict set upsized $name $master
+    puts "Left clock driver $name ($master) of [get_full_name $pin] at $slew ns"
+  }
+}
+puts "ECO found $clock_slow_pins clock pins over 0.22 ns at the slow corner and upsized $clock_upsized clock buffers"
+
 # Repair only real slew, capacitance and fanout violations, because every repaired net is routed again
 repair_design -slew_margin 0 -cap_margin 0 -verbose
 
@@ -153,7 +195,6 @@ repair_design -slew_margin 0 -cap_margin 0 -verbose
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
-set upsized [dict create]
 foreach {match load_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $slew_report] {
   set net [get_nets -of_objects [get_pins $load_name]]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
