@@ -144,9 +144,13 @@ global_route -start_incremental
 # A new net has no extracted wire, and sg13g2_buf_1 on a long one reads far slower once routed.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 
+# Repair only real slew, capacitance and fanout violations, because every repaired net is routed again
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+
 set upsized [dict create]
 
 # Upsize the clock buffers whose sinks read a clock-pin slew over 0.22 ns at the slow corner
+# This follows repair_design, because an edit between the estimate and repair_design stops the resizer (EST-0104).
 # Sign-off holds the clock-pin slew at the typical corner to 150 ps, and the ECO loads only the slow and fast corners.
 # On run r28's routed block, with sign-off's parasitics, the clock pins over 125 ps at the typical corner read 1.59 to
 # 1.64 times that at the slow corner (0.250 ns for 0.157 ns at the worst, five pins over 150 ps behind one
@@ -185,9 +189,6 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 puts "ECO found $clock_slow_pins clock pins over 0.22 ns at the slow corner and upsized $clock_upsized clock buffers"
-
-# Repair only real slew, capacitance and fanout violations, because every repaired net is routed again
-repair_design -slew_margin 0 -cap_margin 0 -verbose
 
 # Upsize the buffers that still leave a load over its slew limit
 # repair_design judges the slew at the driver, so a long wire from a small buffer to an SRAM input stays over the
