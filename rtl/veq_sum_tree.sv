@@ -59,6 +59,10 @@ module veq_sum_tree #(
     end
   end
 
+  // Kept apart from its Booth code below: bits 0 and 1 of y equal two of the code's selects, and synthesis merged
+  // them into the code registers, which put the output stage's load on a code bit. With S8 mapped for delay, that
+  // made 17 loads on y_code_q_s7[4] in run r28, one over the register fanout limit.
+  (* keep *)
   always_ff @(posedge clk_s7) begin
     y_i_s7 <= saturate_12(16'(sum_i >>> 3));
     y_q_s7 <= saturate_12(16'(sum_q >>> 3));
