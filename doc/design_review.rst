@@ -302,7 +302,7 @@ specification or the flow.
      - Release 1.2's worst path (``g_tap[4]`` ``error_for_i_s10[0]`` to ``coefficient_i[38]``) is about 40 cells
        deep, 12 of them a rippled carry that area mapping made of the accumulator's add.
      - The accumulator's low 13 bits are added in Kogge-Stone prefix adders in the RTL, and S11's input cone is
-       mapped for delay. ``make tap-equivalence`` proves the new tap equal to release 1.2's.
+       mapped for delay. ``make module-equivalence`` proves the new tap equal to release 1.2's.
      - The trial's stage table and worst S11 path (run r25: 31 cells, -0.262 ns before repair), and the stage
        table of the record run.
      - open

@@ -74,6 +74,13 @@ estimate_parasitics -placement
 veq_read_parasitics $::env(VEQ_ECO_SPEF)
 veq_report_timing "Before ECO round $round"
 
+# Keep the slew violators as the block's own extraction reads them, before any edit. In run r29's first round the
+# report taken after repair_design listed none of the ten SRAM input pins that the extraction had read over their
+# limit, so no buffer was upsized and the same ten were over after the round.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report_before [sta::redirect_string_end]
+
 # Record every cell and the pins of every signal net, to find what the repair changes
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -190,13 +197,15 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts "ECO found $clock_slow_pins clock pins over 0.22 ns at the slow corner and upsized $clock_upsized clock buffers"
 
-# Upsize the buffers that still leave a load over its slew limit
+# Upsize the buffers that leave a load over its slew limit, before or after repair_design
 # repair_design judges the slew at the driver, so a long wire from a small buffer to an SRAM input stays over the
 # macro's limit at the far end (run r06, 0.685 ns at A_BIST_ADDR against 0.595 ns).
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
-foreach {match load_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $slew_report] {
+set slew_loads [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} "$slew_report_before\n$slew_report"]
+puts "ECO finds [expr {[llength $slew_loads] / 2}] slew violations before and after repair_design"
+foreach {match load_name} $slew_loads {
   set net [get_nets -of_objects [get_pins $load_name]]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set cell [get_cells -of_objects $driver]
