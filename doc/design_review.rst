@@ -279,7 +279,9 @@ specification or the flow.
      - A power budget by class in the specification, held by ``make power-breakdown``. Savings from the clock side
        and from clone sets outside S5 and S11 first.
      - The power estimate by class at the trial's placement (run r25), and ``make power-breakdown`` of the record
-       run.
+       run. On run r28's routed block the workload drew 74.54 mW in all, inside 76.4 mW, but the clock tree's buffers
+       and inverters drew 14.753 mW against their row of 13.600 mW, and ``make power-breakdown`` failed; no saving
+       on the clock side is made yet.
      - open
    * - H4
      - medium
@@ -295,7 +297,9 @@ specification or the flow.
        go with it, and a release passes with release 1.2's views still committed.
      - The ``rebuilt`` entries return to ``signoff/veq.toml``, and ``make views`` builds from the final database of
        the eco variant.
-     - ``rebuilt`` in the record and release runs.
+     - ``rebuilt`` in the record and release runs, and ``make lef-compare`` (an own check of ``make signoff``),
+       which holds the abstract's outline, pins and port layers to release 1.2's and was seen failing on a copy
+       with one pin moved by 0.1 um.
      - open
    * - K1
      - medium

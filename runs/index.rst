@@ -310,12 +310,13 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - r27_delay_mapping_and_prefix_adders.rst
    * - r28
      - c2540a0
-     - slicer error sign, delay mapping of S9 and S10, register tree above two delay buffers; full pass
-     - +0.093 (after three ECO rounds, the ECO's extraction)
-     - 0.0 (routed)
-     - +0.037 (after three ECO rounds)
+     - slicer error sign, delay mapping of S9 and S10, register tree above two delay buffers; full pass and
+       sign-off (FAIL: clocks, goals, rebuilt, record; fanout-check and power-breakdown failed)
+     - +0.093 (sign-off)
+     - 0.0 (sign-off)
+     - +0.037 (sign-off)
      - 0 overflow
-     - 0 router violations
+     - 0
      - 41,037
      - r28_slicer_and_register_tree.rst
    * - r29
@@ -328,3 +329,13 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - not run
      - 41,037
      - r29_register_tree_unpadded.rst
+   * - r30
+     - f986c38
+     - ``y`` kept apart from its Booth code; full pass, ended in detailed routing by the session's stop
+     - -0.477 (global routing)
+     - -28.8
+     - not run
+     - 0 overflow
+     - not run
+     - 41,197
+     - r30_y_kept_apart.rst

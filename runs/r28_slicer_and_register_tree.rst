@@ -152,3 +152,69 @@ estimate before its reroute and +0.079 ns on the fresh extraction after it. S5 i
 mapping it would cost about 7,500 um2, which the 55.0% limit of the floorplan check no longer allows at 54.7%.
 The final report, GDS, views and sign-off of this run were running at 03:50, when this record was last written,
 so their figures are not here.
+
+Final report, GDS and sign-off (resumed)
+----------------------------------------
+
+The session stop ended the run while it wrote the GDS. In the next session ``make signoff`` was started again in the
+same clone and build folder (c2540a0), so only the eco variant's final report and GDS, the views and the sign-off
+ran; the three ECO rounds were kept. Sign-off of the routed block read ``SIGNOFF FAIL veq (not signed off): 27 passed;
+failed: clocks, rebuilt, goals, record``:
+
+- ``clocks``: clock-pin slew at the typical corner 157.02 ps against at most 150 ps, 5 of 4,822 pins, all behind one
+  ``sg13g2_buf_4`` leaf of ``u_basis.clk_s3`` (``clkbuf_4_11__f``) whose seven sinks, tap 2's operand registers and
+  a dummy load, spread over 340 um. The same pins read 0.250 ns at the slow corner.
+- ``goals``: ``setup_slack_func_slow_1p08V_125C_ns`` 0.093237 against at least 0.1, the figure of the third ECO
+  round's own extraction to the picosecond.
+- ``rebuilt`` and ``record``: the committed views and the record are release 1.2's, at 137.5 MHz.
+
+Figures of that sign-off (``build/signoff/full/report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup, functional, slow / typical / fast
+     - +0.093 / +1.755 / +2.395 ns
+   * - Worst setup, shift, slow / typical / fast
+     - +1.406 / +3.511 / +4.694 ns
+   * - Worst hold, functional and shift, slow / typical / fast
+     - +0.171 / +0.096 / +0.037 ns
+   * - Power on the workload
+     - 74.54 mW (internal 53.34, switching 21.19; clock 15.19, flip-flops 43.40, other logic 15.94, SRAMs 0.01)
+   * - Clock latency, skew, slew
+     - 1.798 ns at the slow corner, 0.603 ns, 157 ps
+   * - Logic cells, flip-flops, cell area
+     - 41,037, 4,722, 817,534 um2
+   * - Static drop, DRC, router violations
+     - 0.122%, 0, 0
+
+Of the project's own checks, ``stage-check`` passed (spread 1.186 ns from forward S10 at +1.279 ns to S5 at
++0.093 ns, tap 4's ``product_qi_s5``), and so did ``reset-check``, ``scan-check`` (8 chains), ``outline-check`` and
+``power-sources-check``. Two failed:
+
+- ``fanout-check``: ``u_slicer.y_code_q_s7[4]`` drives 17 loads, one over the limit of 16. Its loads are already in
+  the synthesized netlist: synthesis merged ``y_q_s7[1]``, which equals that Booth select, into the code register,
+  so the output stage's ``y_q_s8[1]`` is one of them, and the delay mapping of S8 raised the code bit's own loads
+  from 13 per copy (release 1.2) to 16.
+- ``power-breakdown``: the clock tree's buffers and inverters draw 14.753 mW against the budget's 13.600 mW. By
+  cell name: 628 leaf-cluster buffers 5.11 mW, 432 inner H-tree buffers 4.31 mW, 192 leaves of the root tree
+  2.13 mW, 86 branch roots 1.74 mW, 69 delay buffers 1.09 mW, 247 dummy loads 0.36 mW. The gated trees end their
+  H-tree where a branch holds at most 8 sinks, so a tap's ``clk_kernel`` (132 sinks) gets five levels and leaves of
+  about four sinks each.
+
+Probes on the routed block
+--------------------------
+
+Two changes to the ECO stage were tried on this block before they were committed, each in a session of its own:
+
+- A fourth round, with chains of single-load buffers removed on every path inside the round's margin (0.25 ns)
+  instead of only on failing paths, took out five ``sg13g2_buf_1`` in series (0.56 ns) on tap 4's
+  ``product_qi_s5[22]`` path, resized one cell and swapped 16 pins. Its own extraction then read setup +0.123 ns and
+  hold +0.037 ns. This is commit 802cc9f.
+- Upsizing each clock buffer whose sinks read over 0.22 ns of clock-pin slew at the slow corner took the
+  ``clk_s3`` leaf from ``sg13g2_buf_4`` to ``sg13g2_buf_8`` and one ``u_delay.clk_line`` buffer from
+  ``sg13g2_buf_2`` to ``sg13g2_buf_4``; the worst pin then read 0.151 ns at the slow corner (timed, not routed).
+  This is commit 24a526e, with the upsizing moved after ``repair_design`` in cd0f643, because an edit ahead of it
+  stopped the first round with EST-0104.
