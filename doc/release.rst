@@ -42,6 +42,17 @@ What changed and why
   that the tree builder put at its root, because in run r27 its S1 registers launched 0.26 to 0.28 ns after the
   gated S2 registers that capture from them at global routing, and still 0.10 ns after with two of four skipped in
   run r28.
+- **ECO rounds** (commits 802cc9f, 24a526e, cd0f643 and fb2b5e7), for run r28's sign-off, which failed the setup
+  goal at +0.093 ns (tap 4's ``product_qi_s5``) and the clock-pin slew at the typical corner (157 ps against 150 ps
+  behind one ``clk_s3`` leaf). Buffer chains are removed on every path inside a round's margin, and a fourth round
+  may follow (on r28's block a fourth round read +0.123 ns); each clock buffer whose sinks read over 0.22 ns at the
+  slow corner, about 135 ps at the typical corner, goes one size up; and the slew violators that the block's own
+  extraction lists before any edit are upsized as well as those listed after ``repair_design``.
+- **``y`` kept apart from its Booth code** (commit f986c38), for run r28's register fanout list, where
+  ``y_code_q_s7[4]`` drove 17 loads: synthesis had merged ``y_q_s7[1]`` into that code register, so the output
+  stage's load sat on it. An attribute only; the function is unchanged.
+- **LEF comparison** (commit 802cc9f): ``make lef-compare``, an own check of ``make signoff``, holds the grade's
+  abstract to release 1.2's outline, pins and port layers (review H5).
 
 Runs so far
 ~~~~~~~~~~~
@@ -66,18 +77,33 @@ Runs so far
      - 54.7% starting utilization; every stage +0.29 ns or better at placement; +0.16 ns after the tree, -0.28 ns at
        global routing, +0.16 ns routed (flow's report); after three ECO rounds +0.093 ns setup and +0.037 ns hold on
        the ECO's extraction, worst in tap 4's S5 products
+   * - r28, sign-off
+     - the routed block of r28, final report, views and sign-off resumed in the next session
+     - ``SIGNOFF FAIL``: clocks (157 ps), goals (+0.093 ns), rebuilt and record (release 1.2's views and record);
+       74.54 mW on the workload; hold +0.037 ns; ``fanout-check`` (17 loads) and ``power-breakdown`` (clock tree
+       14.75 mW against 13.60 mW) failed; the stage spread 1.19 ns
    * - r29
-     - register tree above all of its delay buffers
-     - -0.25 ns at global routing (97 endpoints, worst in S5); not routed in this session
+     - register tree above all of its delay buffers; routed, then the ECO of fb2b5e7 and sign-off
+     - -0.25 ns at global routing; +0.290 ns routed (flow's report); sign-off ``SIGNOFF FAIL``, 28 passed, failed
+       clocks (port skew 0.529 ns against 0.5 ns, two S1 registers), rebuilt and record; ``goals`` passed with
+       setup +0.201 ns, hold +0.051 ns and 74.56 mW; stage spread 0.78 ns; ``fanout-check`` (17 loads, RTL from
+       before f986c38) and ``power-breakdown`` (clock tree 14.72 mW against 13.60 mW) failed; ``lef-compare``
+       passed
+   * - r30
+     - ``y`` kept apart from its Booth code
+     - 54.8% starting utilization; S2 the worst stage at placement (+0.108 ns); -0.48 ns at global routing;
+       ended in detailed routing by the session's stop
 
 Checked and not checked
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Checked: the lock, bench, coverage and mutants on the folded and restructured RTL (survivors 23 and 26, both
 equivalent); the equivalence of the new tap and slicer with release 1.2's, each seen failing on a broken copy; the
-synthesis area against 55.0% before each placement; detailed routing with no violations and the first ECO round
-(run r28). Not yet run at 6.6667 ns: sign-off, the views and every own check on a routed block, and so the power on
-the workload of a routed block and a whole pass's build time.
+synthesis area against 55.0% before each placement; sign-off, the views and every own check on two routed blocks at
+6.6667 ns (runs r28 and r29), neither signed off. Run r29 met the period, setup, hold and power goals, DRC, LVS and
+the electrical limits, and failed port skew by 0.03 ns; the register fanout fix of f986c38 and the clock tree's
+power row are not yet shown on a routed block. Not yet measured: a whole pass's build time from an empty
+``build/`` (every pass so far ran beside others, or was resumed after a session stop).
 
 Release 1.2
 -----------

@@ -321,12 +321,13 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - r28_slicer_and_register_tree.rst
    * - r29
      - 0c79fe6
-     - register tree above all of its delay buffers; full pass
-     - -0.249 (global routing)
-     - -14.4
-     - not run
+     - register tree above all of its delay buffers, ECO of fb2b5e7; full pass and sign-off (FAIL: clocks on port
+       skew 0.529 ns, rebuilt, record; fanout-check and power-breakdown failed)
+     - +0.201 (sign-off)
+     - 0.0 (sign-off)
+     - +0.051 (sign-off)
      - 0 overflow
-     - not run
+     - 0
      - 41,037
      - r29_register_tree_unpadded.rst
    * - r30

@@ -93,3 +93,68 @@ ended the rounds. Its report still listed one driver over the fanout limit of 8 
 buffer that the round's ``repair_design`` inserted); the ECO's status does not count fanout, and sign-off's
 ``electrical`` check, which leaves antenna diodes aside, judges it.
 
+
+Sign-off
+--------
+
+The final report, GDS, views and sign-off followed the ECO in the same ``make signoff`` (``SIGNOFF_JOBS`` 4, beside
+run r30). Sign-off read ``SIGNOFF FAIL veq (not signed off): 28 passed; failed: clocks, rebuilt, record``:
+
+- ``clocks``: port skew in functional mode at the slow corner 0.529 ns against at most 0.5 ns. Two of 410 port
+  registers are over, both S1 registers of the input stage (``u_datapath.square_i_s1[8]`` at 1.216 ns against a
+  mean arrival of 1.745 ns). They sit on the ungated register tree, which this run clocks from above all four of
+  its delay buffers, so they arrive earlier than in run r28, where two of the four were skipped and port skew
+  passed. The clock-pin slew now passes (133.6 ps at the typical corner against 157 ps in r28).
+- ``rebuilt`` and ``record``: the committed views and the record are still release 1.2's.
+- ``goals`` passed: the period 6.6667 ns, setup +0.201 ns, hold +0.051 ns and 74.56 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup, functional, slow / typical / fast
+     - +0.201 / +1.680 / +2.349 ns
+   * - Worst setup, shift, slow / typical / fast
+     - +1.477 / +3.551 / +4.713 ns
+   * - Worst hold, functional, slow / typical / fast
+     - +0.090 / +0.081 / +0.051 ns
+   * - Worst hold, shift, slow / typical / fast
+     - +0.161 / +0.101 / +0.051 ns
+   * - Power on the workload
+     - 74.56 mW (internal 53.36, switching 21.19; clock 15.16, flip-flops 43.38, other logic 16.01, SRAMs 0.01)
+   * - Clock latency, skew, slew
+     - 1.745 ns mean arrival at the slow corner (0.697 ns at the fast), skew 0.835 ns, slew 133.6 ps at the
+       typical corner
+   * - Port skew
+     - 0.529 ns
+   * - Logic cells, flip-flops, cell area
+     - 41,037, 4,722, 817,442 um2
+   * - Static drop, DRC, router violations
+     - 0.123%, 0, 0
+
+``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` (survivors 23 and 26), ``gatesim``, ``equiv``, ``rtl``
+(26 of 16,015 compare points on random cycles), ``lvs``, ``drc``, ``antenna``, ``electrical``, ``slack``,
+``corners``, ``power`` and ``ir`` passed.
+
+The project's own checks (``runs/r29_*.txt``):
+
+- ``stage-check`` passed: spread 0.776 ns, from forward S10 at +0.977 ns to S11 update at +0.201 ns, with S5 at
+  +0.207 ns and S3 at +0.244 ns (``runs/r29_stage_slack.txt``).
+- ``reset-check``, ``scan-check`` (8 chains), ``outline-check`` and ``power-sources-check`` passed.
+- ``lef-compare`` passed: the abstract that this run's ``make views`` wrote has release 1.2's outline, 371 pins and
+  port rectangles on the same layers (``runs/r29_lef_compare.txt``).
+- ``fanout-check`` failed: ``y_code_q_s7[4]`` at 17 loads, as in run r28; this run's RTL is that of 0c79fe6, from
+  before the fix of f986c38.
+- ``power-breakdown`` failed: the clock tree's buffers and inverters draw 14.721 mW against 13.600 mW
+  (``runs/r29_power_breakdown.txt``); every other row and the block's total (74.53 mW against 76.4 mW) are inside.
+
+What this run leaves for the next pass: the port registers of S1 need to arrive at least 0.03 ns later, within
+0.5 ns of the mean. Run r28, with two of the four delay buffers kept above the register tree, passed port skew with
+S2 as its worst stage at global routing, and S2 has +0.490 ns here, so keeping part of the padding is the next
+trial; it was not tried on this run. The clock tree needs about 1.2 mW less for its row of the budget.
+
+.. figure:: r29_units.png
+
+   The routed block of run r29 after the ECO, coloured by unit, drawn by ``scripts/unit_picture.py`` from the eco
+   variant's ``6_final.odb`` (the command of ``make units-picture`` with another output file).

@@ -9,8 +9,10 @@ swapped at frame boundaries.
 
 **Release 1.3, the 150 MHz grade, is in progress and not signed off.** It is a new base-layer build at a core
 period of 6.6667 ns with metal revision 1 folded into the RTL, bit and cycle exact, in release 1.2's outline and pins.
-What has landed for it and what is open is listed under Closed and open; the runs are r25 to r29, and the figures
-named for them come from the commits in `runs/index.rst`.
+What has landed for it and what is open is listed under Closed and open; the runs are r25 to r30, and the figures
+named for them come from the commits in `runs/index.rst`. The nearest pass so far is run r29 (RTL of 0c79fe6, ECO of
+fb2b5e7): `SIGNOFF FAIL veq (not signed off): 28 passed; failed: clocks, rebuilt, record`, with the period, setup
+(+0.201 ns), hold (+0.051 ns) and power (74.56 mW) goals met and port skew 0.03 ns over its 0.5 ns bar.
 
 **Release 1.2 is commit fe3ac01.** It gives release 1.1's block 100 spare groups in its base layers and makes a
 first functional change on them in metal alone, metal revision 1 (`ID` reads 0x56455112 and `STATUS` bit 13 flags a
@@ -23,7 +25,7 @@ guide is `doc/integration.rst`.
 
 | Release | Commit | Sign-off of record | Release run | Power on the workload | Worst setup, functional, slow | Worst hold |
 |---|---|---|---|---|---|---|
-| 1.3 (150 MHz grade) | in progress | not yet | not yet | not yet | not yet | not yet |
+| 1.3 (150 MHz grade) | in progress | not yet (nearest: r29, not signed off) | not yet | r29: 74.56 mW | r29: +0.201 ns | r29: +0.051 ns |
 | 1.2 base (spare cells) | fe3ac01 | r23 | r24 | 66.59 mW | +0.179 ns | +0.054 ns |
 | 1.2 metal revision 1 (hand-off) | fe3ac01 | r23 | r24 | 66.64 mW | +0.177 ns | +0.055 ns |
 | 1.1 | cd3e4d1 | r21 | r22 | 65.61 mW | +0.146 ns | +0.055 ns |
@@ -131,7 +133,9 @@ configuration left on the release 1.2 commit; the 6.6667 ns core period in the c
 table and power estimate of a placed database (`make placed-stages`, `make placed-power`); the trial at 6.6667 ns
 before any RTL change (run r25); the update loop restructured with prefix adders and parallel saturation, and the
 slicer's error sign taken in parallel, each proven equal to release 1.2's module (`make module-equivalence`); delay
-mapping of the tightest stages' input cones; the review rows H1 to H5 and K1.
+mapping of the tightest stages' input cones; the review rows H1 to H5 and K1; ECO rounds that remove buffer chains
+inside their margin, upsize slow clock leaves and the buffers ahead of slow SRAM inputs; `make lef-compare`, which
+holds the grade's abstract to release 1.2's outline, pins and port layers (passed on run r29's views).
 
 Open, each a listed weakness rather than a failed check (see also `doc/release.rst`):
 - Release 1.2: the SRAM pin registers in the south rows of the middle band are about 150 um from a spare group,
@@ -148,13 +152,17 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
 - Release 1.3: the testbench runs `clk` at 6.65 ns, not 6.6667 ns, because at a 3 to 1 ratio with `cfg_clk` its
   request planner finds no launch edge 1 ns clear of `clk` (see the specification, Clocks and modes). The workload's
   power then reads about 0.25% high.
-- Release 1.3: not yet signed off, and RTL freeze is not declared. No pass at 6.6667 ns has reached sign-off yet:
-  run r26 was stopped at global routing and r27 in detailed routing; run r28 routed with no violations at +0.16 ns
-  in the flow's own report, and after three ECO rounds read +0.093 ns setup and +0.037 ns hold on its own
-  extraction, short of the +0.10 ns bar, with tap 4's S5 products the worst; r29 (the
-  register tree above all its padding) had reached detailed routing when this README was written. The build time
-  of a whole pass (review H4), the routed power against the budget (H3), the views of the grade (H5) and the record
-  and release runs are open (see `runs/index.rst` and `doc/release.rst`).
+- Release 1.3: not yet signed off, and RTL freeze is not declared. Run r28 (c2540a0) was signed off as far as
+  `SIGNOFF FAIL` on clock-pin slew (157 ps at the typical corner against 150 ps) and the setup goal (+0.093 ns).
+  Run r29 (RTL of 0c79fe6, ECO of fb2b5e7) failed only `clocks` besides `rebuilt` and `record`: port skew 0.529 ns
+  against 0.5 ns on two S1 input registers, which arrive early since the ungated register tree is clocked from
+  above all of its delay buffers. `rebuilt` and `record` fail until the grade's views and record are committed by
+  its record run. Of the own checks on r29, `fanout-check` failed on `y_code_q_s7[4]` (17 loads; fixed in the RTL
+  of f986c38, shown on no routed block yet) and `power-breakdown` failed on the clock tree (14.72 mW against its
+  13.60 mW row, review H3; the block draws 74.53 mW against 76.4 mW); the other own checks, `lef-compare` among
+  them, passed. Run r30 (f986c38) routed and was stopped in its ECO rounds, before sign-off. The build time of a whole pass (H4),
+  the views of the grade (H5) and the record and release runs are open (see `runs/index.rst` and
+  `doc/release.rst`).
 - The switch state and the waiting flag take the core reset synchronously, so a reset pulse in test mode with the
   clocks stopped does not clear them. The bench does not read STATUS after such a pulse alone.
 - `base_kernel` in the case generator was written for three linear taps, so at two the fifth-order tap of the older
@@ -192,7 +200,7 @@ module in `$PYTHON_EXE`), the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with p
 | `make bench` | `signoff run signoff/veq.toml --only lock,design,bench,coverage,mutants` |
 | `make place`, `make cts`, `make route`, `make finish`, `make eco` | the flow up to each stage; `finish` ends with the GDS of the routed block, `eco` with the GDS after the post-route ECO, whose rounds each read the previous round's extraction |
 | `make check-floorplan` | floorplan, pin, macro and scan targets on the placed database |
-| `make stage-check`, `make reset-check`, `make scan-check`, `make fanout-check`, `make outline-check`, `make power-sources-check`, `make power-breakdown` | the own checks on the final database, netlist or GDS; the stage table, the fanout list and the power breakdown read sign-off's parasitics, and the breakdown also its workload activity and the power budget |
+| `make stage-check`, `make reset-check`, `make scan-check`, `make fanout-check`, `make outline-check`, `make lef-compare`, `make power-sources-check`, `make power-breakdown` | the own checks on the final database, netlist, views or GDS; the stage table, the fanout list and the power breakdown read sign-off's parasitics, and the breakdown also its workload activity and the power budget; `lef-compare` holds the built abstract to release 1.2's (`git show fe3ac01:views/veq.lef`) |
 | `make views` | hand-off views of the block after the ECO (GDS, LEF, Liberty per corner, netlists, SPEF, SDC, pin orders) and their consistency check |
 | `make integration-figures`, `make units-picture` | the measured figures and the unit picture of the integration guide |
 
