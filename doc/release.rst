@@ -92,7 +92,7 @@ Runs so far
    * - r30
      - ``y`` kept apart from its Booth code
      - 54.8% starting utilization; S2 the worst stage at placement (+0.108 ns); -0.48 ns at global routing;
-       ended in detailed routing by the session's stop
+       routed with no violations; +0.126 ns setup and -0.002 ns hold after two ECO rounds; stopped in the third
 
 Checked and not checked
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -332,11 +332,11 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - r29_register_tree_unpadded.rst
    * - r30
      - f986c38
-     - ``y`` kept apart from its Booth code; full pass, ended in detailed routing by the session's stop
-     - -0.477 (global routing)
-     - -28.8
-     - not run
+     - ``y`` kept apart from its Booth code; full pass, stopped in its third ECO round
+     - +0.126 (second ECO round, the ECO's extraction)
+     - 0.0 (routed)
+     - -0.002 (second ECO round)
      - 0 overflow
-     - not run
+     - 0 router violations
      - 41,197
      - r30_y_kept_apart.rst

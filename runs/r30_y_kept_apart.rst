@@ -91,5 +91,39 @@ After the tree and global routing
      - -28.8
      - ``u_basis.m2_code_s2[22]``, 85 endpoints failing
 
-Global routing ended with no overflow (Metal2 58%, Metal3 55%). The run went on into detailed routing; the
-session's stop ends it there, and its databases up to that stage stay in its build folder.
+Global routing ended with no overflow (Metal2 58%, Metal3 55%).
+
+Routing and the ECO
+-------------------
+
+Detailed routing ended with no violations at 08:12, 2 h 9 min after the start of synthesis, beside run r29's ECO
+and sign-off. The flow's own report of the routed block read a worst setup slack of +0.296 ns and a worst hold slack
+of -0.004 ns, so S2's -0.48 ns at global routing did not survive routing.
+
+The ECO is that of f986c38, without the fix of fb2b5e7, and its rounds show what that fix is for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup margin
+     - Setup after (ns)
+     - Hold after (ns)
+     - Slew and capacitance violations
+   * - 1
+     - 0.15
+     - +0.118
+     - -0.002
+     - 8
+   * - 2
+     - 0.20
+     - +0.126
+     - -0.002
+     - 8
+
+The eight slew violations are ``u_mem3`` input pins (up to 0.77 ns against 0.60 ns), which the report after
+``repair_design`` did not list, as in run r29. The hold miss is ``g_tap[2].operand_q_s4[1]`` at the fast corner:
+``repair_timing -hold`` reported it met at +0.051 ns without changing a cell in round 2, and the fresh extraction
+read -0.002 ns again. No clock pin read over 0.22 ns at the slow corner in this run's tree. The run was stopped in
+its third round before the session's end, so it has no sign-off; its databases up to the routed block stay in its
+build folder.

@@ -160,7 +160,7 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
   its record run. Of the own checks on r29, `fanout-check` failed on `y_code_q_s7[4]` (17 loads; fixed in the RTL
   of f986c38, shown on no routed block yet) and `power-breakdown` failed on the clock tree (14.72 mW against its
   13.60 mW row, review H3; the block draws 74.53 mW against 76.4 mW); the other own checks, `lef-compare` among
-  them, passed. Run r30 (f986c38) routed and was stopped in its ECO rounds, before sign-off. The build time of a whole pass (H4),
+  them, passed. Run r30 (f986c38) routed with no violations and was stopped in its third ECO round (+0.126 ns setup, -0.002 ns hold, eight SRAM input slews over), before sign-off. The build time of a whole pass (H4),
   the views of the grade (H5) and the record and release runs are open (see `runs/index.rst` and
   `doc/release.rst`).
 - The switch state and the waiting flag take the core reset synchronously, so a reset pulse in test mode with the
