@@ -12,6 +12,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
+# Delay buffers kept above the ungated register tree (flow/post_cts.tcl)
+export VEQ_REGS_TREE_PADDING = 1
 
 # Repair setup and hold with margins. Global-route parasitics read worse than placement ones, and sign-off read
 # SRAM data-pin hold 0.05 ns worse than the flow in run r03.

@@ -81,6 +81,18 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report_before [sta::redirect_string_end]
 
+# Keep the hold violators as the same extraction reads them, with the scan enable free as the round's status reads
+# them, and the cell that drives each, before any edit
+set hold_before {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $::env(VEQ_ECO_HOLD_TARGET) -group_path_count 1000 \
+    -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  lappend hold_before [list [get_full_name $pin] [get_property $path_end slack] \
+    [expr {[llength $driver] == 1 ? [get_full_name $driver] : ""}]]
+}
+puts "ECO finds [llength $hold_before] hold endpoints under [format %.3f $::env(VEQ_ECO_HOLD_TARGET)] ns before any edit"
+
 # Record every cell and the pins of every signal net, to find what the repair changes
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -272,6 +284,35 @@ repair_timing -setup -setup_margin $::env(VEQ_ECO_SETUP_MARGIN) -sequence $setup
 # Free the scan enable again for hold, so that the shift paths keep their margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# Put a delay cell ahead of each hold endpoint that the hold repair left on the driver it had before the round
+# In run r30's second round, repair_timing -hold reported g_tap[2].operand_q_s4[1] met without changing a cell,
+# and the fresh extraction read -0.002 ns at the fast corner again. The delay cell goes only where the endpoint has
+# setup slack to spare for it: sg13g2_dlygate4sd1_1 adds about 0.3 ns at the slow corner.
+set hold_delays 0
+foreach entry $hold_before {
+  lassign $entry pin_name slack driver_before
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin] || $driver_before eq ""} {
+    puts "Left hold endpoint $pin_name at $slack ns: no single driver"
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1 || [get_full_name $driver] ne $driver_before} {
+    continue
+  }
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack eq "" || $setup_slack < 1.0} {
+    puts "Left hold endpoint $pin_name at $slack ns: setup slack $setup_slack ns"
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0] -load_pins $pin \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_hold_delay -net_name eco_hold_net
+  incr hold_delays
+  puts "Put a delay cell ahead of hold endpoint $pin_name at $slack ns, setup slack $setup_slack ns"
+}
+puts "ECO put $hold_delays delay cells ahead of hold endpoints that the hold repair left"
 
 # Sort the cells into unchanged ones and new or resized ones
 set unchanged {}

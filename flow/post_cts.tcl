@@ -168,12 +168,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the ungated register tree from above its padding
+# Take the ungated register tree from above most of its padding
 # The tree builder pads the root of the register tree with delay buffers to match the gated branches. At global
 # routing the register tree, which spans the die, came out slower than the estimate, and its S1 registers launched
 # 0.28 ns after the gated S2 registers that capture from them (run r27), and still 0.10 ns after with two of four
-# buffers skipped (run r28). With all of them skipped, a fresh global route of run r28's tree read a total of
-# -44.1 ns against -58.9 ns, with S2 off the worst paths. S1, the port stage, has 2 ns to spare.
+# buffers skipped (run r28). With all four skipped (run r29), S2 kept +0.49 ns at sign-off, but the S1 port
+# registers were clocked 0.529 ns before the mean arrival, against sign-off's port skew limit of 0.5 ns, while with
+# two kept (run r28) port skew passed. VEQ_REGS_TREE_PADDING of them stay, the ones nearest the register tree, each
+# about 0.12 ns at the slow corner; the rest are removed.
+set kept_padding $::env(VEQ_REGS_TREE_PADDING)
 foreach inst [$block getInsts] {
   if {![string match clkbuf_regs_* [$inst getName]]} {
     continue
@@ -188,14 +191,18 @@ foreach inst [$block getInsts] {
     lappend padding [$driver getInst]
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {[$net getName] ne "clk" || ![llength $padding]} {
+  if {[$net getName] ne "clk" || [llength $padding] <= $kept_padding} {
     continue
   }
-  set input [$inst findITerm A]
+  if {$kept_padding > 0} {
+    set input [[lindex $padding [expr {$kept_padding - 1}]] findITerm A]
+  } else {
+    set input [$inst findITerm A]
+  }
   $input disconnect
   $input connect $net
-  puts "Clocked [$inst getName] from [$net getName], above [llength $padding] delay buffers"
-  foreach buffer $padding {
+  puts "Clocked [$inst getName] from [$net getName] through $kept_padding of [llength $padding] delay buffers"
+  foreach buffer [lrange $padding $kept_padding end] {
     set output [[$buffer findITerm X] getNet]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
