@@ -226,10 +226,19 @@ foreach {match load_name} $slew_loads {
     if {[dict exists $upsized $name] || ![[get_lib_cells -of_objects $cell] is_buffer]} {
       continue
     }
-    if {[regexp {^(.*_)([0-9]+)$} $master - family size] && $size < 8} {
+    if {[regexp {^(.*_)([0-9]+)$} $master - family size] && $size < 8
+        && [llength [get_lib_cells -quiet */${family}8]]} {
       replace_cell $cell [lindex [get_lib_cells */${family}8] 0]
       dict set upsized $name ${family}8
       puts "Upsized $name from $master to ${family}8 for $load_name"
+    } elseif {[regexp {^sg13g2_dlygate} $master]} {
+      # A hold delay cell has no stronger size (run r30's third round: sg13g2_dlygate4sd3_1 driving an SRAM BIST
+      # address pin), so a strong buffer beside it takes over the load, and the delay cell keeps its delay
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] -load_pins [get_pins $load_name] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_slew_buffer -net_name eco_slew_net
+      dict set upsized $name buffered
+      puts "Buffered the output of $name ($master) for $load_name"
     }
   }
 }
