@@ -12,8 +12,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
-# Delay buffers kept above the ungated register tree (flow/post_cts.tcl)
-export VEQ_REGS_TREE_PADDING = 1
+# Delay buffers kept above the ungated register tree (flow/post_cts.tcl). Three, about 0.39 ns at the slow corner,
+# would have put run r30's port registers at about -0.38 to +0.32 ns from the mean arrival, since the register tree
+# holds about a quarter of the sinks and moves the mean by a quarter of the shift.
+export VEQ_REGS_TREE_PADDING = 3
 
 # Repair setup and hold with margins. Global-route parasitics read worse than placement ones, and sign-off read
 # SRAM data-pin hold 0.05 ns worse than the flow in run r03.

@@ -174,8 +174,10 @@ foreach inst [$block getInsts] {
 # 0.28 ns after the gated S2 registers that capture from them (run r27), and still 0.10 ns after with two of four
 # buffers skipped (run r28). With all four skipped (run r29), S2 kept +0.49 ns at sign-off, but the S1 port
 # registers were clocked 0.529 ns before the mean arrival, against sign-off's port skew limit of 0.5 ns, while with
-# two kept (run r28) port skew passed. VEQ_REGS_TREE_PADDING of them stay, the ones nearest the register tree, each
-# about 0.12 ns at the slow corner; the rest are removed.
+# two kept (run r28) port skew passed. On run r30's routed block, with all six of its buffers skipped, the port
+# registers read from 0.684 ns before the mean to 0.414 ns after it at the slow corner (scripts/clock_report.tcl).
+# VEQ_REGS_TREE_PADDING of them stay, the ones nearest the register tree, each about 0.13 ns at the slow corner;
+# the rest are removed.
 set kept_padding $::env(VEQ_REGS_TREE_PADDING)
 foreach inst [$block getInsts] {
   if {![string match clkbuf_regs_* [$inst getName]]} {
