@@ -5,10 +5,12 @@
 # sg13g2_buf_4 there (run r19) saved about 2 mW more, but at global routing its ungated registers were up to 0.5 ns
 # later than the gated branches they feed. No repeater distance is set, because a repeater every 100 um stacked 13
 # buffers between the clock pin and a register leaf.
+# The tree builder's dummy loads (247 inverters, 0.36 mW in run r28) are left out: the leaf sizing and the merging of
+# gated leaves in flow/post_cts.tcl set the leaf loads afterwards anyway.
 export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -dont_use_dummy_load
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl

@@ -78,6 +78,109 @@ foreach net [$block getNets] {
   puts "Split [$net getName]: [llength $sinks] loads, [llength $moved] moved to [$clone getName]"
 }
 
+# Merge sibling leaves of the gated trees
+# The tree builder clusters sinks only on nets of more than 200 sinks, and ends the H-tree below a clock gate only
+# where a region holds at most 8 sinks, the library's fanout limit. A gated net of 132 sinks therefore gets five
+# levels and 32 leaves of about four sinks each, and in run r29 the clock tree drew 14.72 mW against its row of 13.6
+# mW in the power budget. Where a buffer of a gated tree drives exactly two leaf buffers whose sinks, flip-flops and
+# dummy loads, number 8 or fewer together, one leaf takes the other's sinks from the centroid of them all, and the
+# buffer above it, which then drives a single input, becomes the smallest buffer. Every merged branch is later by
+# about the same delay: one leaf with twice the load, and a smaller buffer above it.
+proc veq_below_clock_gate {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [veq_net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      return 1
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc veq_leaf_sinks {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match *dfrbp* $master] && ![string match sg13g2_inv_* $master]} {
+      return ""
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+set merged_leaves 0
+set smallest_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+foreach net $clock_nets {
+  set driver [veq_net_driver $net]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 2 || [llength [$net getBTerms]]} {
+    continue
+  }
+  lassign $loads kept removed
+  set kept_sinks [veq_leaf_sinks $kept]
+  set removed_sinks [veq_leaf_sinks $removed]
+  if {![llength $kept_sinks] || ![llength $removed_sinks]
+      || [llength $kept_sinks] + [llength $removed_sinks] > 8 || ![veq_below_clock_gate $net]} {
+    continue
+  }
+  set kept_net [[$kept findITerm X] getNet]
+  set removed_net [[$removed findITerm X] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [concat $kept_sinks $removed_sinks] {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  foreach iterm $removed_sinks {
+    $iterm disconnect
+    $iterm connect $kept_net
+  }
+  set count [expr {[llength $kept_sinks] + [llength $removed_sinks]}]
+  $kept setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+  $kept setPlacementStatus PLACED
+  odb::dbInst_destroy $removed
+  odb::dbNet_destroy $removed_net
+  [$driver getInst] swapMaster $smallest_buffer
+  incr merged_leaves
+}
+puts "Merged $merged_leaves pairs of gated leaves"
+
 # Give each SRAM a leaf buffer of its own beside its clock pin, driven from the parent of the nearest ungated leaf of
 # the register tree, so that the SRAM is clocked with the registers around it on a short wire
 foreach entry $::veq_sram_clock_pins {
