@@ -217,6 +217,36 @@ report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 set slew_loads [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} "$slew_report_before\n$slew_report"]
 puts "ECO finds [expr {[llength $slew_loads] / 2}] slew violations before and after repair_design"
+
+# Take the SRAM inputs within 10% of their slew limit as well
+# Rerouting moves the long nets into the SRAMs by a few ps: on run r30's block the fourth round mended the one SRAM
+# input over its limit and left two others just over it (0.60 ns against 0.5952 ns at A_DIN[17] and A_DIN[49]).
+# The limit is the tightest max_transition of the SRAM's slow view.
+set sram_view [open $::env(ADDITIONAL_SLOW_LIBS) r]
+set sram_limits [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)"?\s*;} [read $sram_view]]
+close $sram_view
+if {![llength $sram_limits]} {
+  error "No max_transition in $::env(ADDITIONAL_SLOW_LIBS)"
+}
+set sram_slew_limit [tcl::mathfunc::min {*}[lmap {match value} $sram_limits {set value}]]
+set near_limit 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew ne "" && $slew > 0.9 * $sram_slew_limit} {
+      lappend slew_loads "" $name
+      incr near_limit
+    }
+  }
+}
+puts "ECO finds $near_limit SRAM inputs over 90% of their [format %.4f $sram_slew_limit] ns slew limit"
 foreach {match load_name} $slew_loads {
   set net [get_nets -of_objects [get_pins $load_name]]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
