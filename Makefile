@@ -97,7 +97,8 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 
 # Clock tree, with the SRAM clock pins moved to the register tree and timing repaired against the re-read constraints
-$(eval $(call step,4_1_cts,3_6_place_repair_timing,$(COMMON) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/buffer_chains.tcl))
+$(eval $(call step,4_1_cts,3_6_place_repair_timing,$(COMMON) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/buffer_chains.tcl \
+  flow/useful_skew.tcl))
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb
 
@@ -134,7 +135,8 @@ finish: $(RESULTS)/6_final.gds
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/veq/eco
 
 $(KEYS)/6_eco.key: $(KEYS)/6_final.key FORCE
-	$(call write_key,$@,$(KEYS)/6_final.key,$(COMMON) flow/route.mk flow/eco.mk flow/eco.tcl flow/fastroute.tcl flow/global_route.tcl)
+	$(call write_key,$@,$(KEYS)/6_final.key,$(COMMON) flow/route.mk flow/eco.mk flow/eco.tcl flow/fastroute.tcl \
+	  flow/global_route.tcl flow/cts.mk flow/useful_skew.tcl)
 
 # Each round is a session of its own that reads the previous round's block and extraction, and another round follows
 # only while the fresh extraction misses a target. The margins widen by round.

@@ -209,6 +209,12 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts "ECO found $clock_slow_pins clock pins over 0.22 ns at the slow corner and upsized $clock_upsized clock buffers"
 
+# Give the gates of VEQ_LATE_CLOCK_GATES their skew buffers if the block was built without them
+# The flow places them after the tree (flow/post_cts.tcl), and then this finds each gate done. Run r32 was routed
+# before they were planned, and its ECO placed them here.
+source flow/useful_skew.tcl
+puts "ECO put [veq_delay_clock_gates $::env(VEQ_LATE_CLOCK_GATES)] skew buffers ahead of clock gates"
+
 # Upsize the buffers that leave a load over its slew limit, before or after repair_design
 # repair_design judges the slew at the driver, so a long wire from a small buffer to an SRAM input stays over the
 # macro's limit at the far end (run r06, 0.685 ns at A_BIST_ADDR against 0.595 ns).
