@@ -643,6 +643,18 @@ the ungated registers arrived up to 0.5 ns after the gated branches that they fe
 routed, and the basis generator's S2 stage failed setup by 0.69 ns. The tree builder places no repeaters of its own
 at a fixed distance. Clusters are built for the ungated tree only; each gated net gets an H-tree below its gate.
 
+The tree builder clusters only nets of more than 200 sinks, and ends an H-tree below a gate only where a region holds
+8 sinks or fewer, so a gated net of 132 sinks gets five levels and 32 leaves of about four sinks. Once the tree is
+built, wherever a buffer of a gated tree drives exactly two leaves whose sinks number 8 or fewer together, one leaf
+takes both groups from their centroid, the other leaf is removed, and the buffer above becomes ``sg13g2_buf_2``,
+since it then drives a single input. Every merged branch is later by about the same delay. The tree builder's dummy
+loads are not used, because the leaf sizing sets the leaf loads afterwards. The root of the ungated register tree
+keeps three of the delay buffers that the tree builder put there to match the gated branches, and loses the rest:
+with all of them the register tree's S1 registers launch after the S2 registers that capture from them once the
+block is routed, and with none of them the port registers arrive over 0.5 ns before the mean. The basis generator's
+S2 gate is clocked two ``sg13g2_buf_8`` later and its S3 gate one, which is useful skew: S2 captures from those S1
+port registers and cannot take their clock earlier, while S3 and S4 have slack to give.
+
 Release 1.0 used ``sg13g2_buf_16`` at every level with a repeater every 100 um. Its 1,461 buffers drove five loads
 each on average and drew 34.8 mW of the block's 87.7 mW on the workload.
 
