@@ -19,7 +19,7 @@ export POST_CTS_TCL = flow/post_cts.tcl
 # holds about a quarter of the sinks and moves the mean by a quarter of the shift.
 export VEQ_REGS_TREE_PADDING = 3
 # Clock gates clocked later by a chain of sg13g2_buf_8 (flow/post_cts.tcl, flow/useful_skew.tcl), GATE:COUNT
-export VEQ_LATE_CLOCK_GATES = u_datapath.u_basis.u_gate_s2.u_cell:2 u_datapath.u_basis.u_gate_s3.u_cell:1
+export VEQ_LATE_CLOCK_GATES = u_datapath.u_basis.u_gate_s2.u_cell:3 u_datapath.u_basis.u_gate_s3.u_cell:2
 
 # Repair setup and hold with margins. Global-route parasitics read worse than placement ones, and sign-off read
 # SRAM data-pin hold 0.05 ns worse than the flow in run r03.

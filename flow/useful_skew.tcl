@@ -1,8 +1,8 @@
 # Useful skew: clock chosen clock gates later by a chain of buffers at their clock input
 #
 # VEQ_LATE_CLOCK_GATES lists GATE:COUNT pairs. Each gate's clock input gets COUNT sg13g2_buf_8 in series, each about
-# 0.12 ns at the slow corner, the size of the tree builder's own delay buffers. A gate whose clock input is already
-# driven by such a chain is left as it is, so that the ECO can call this on a block whose tree has them already.
+# 0.12 ns at the slow corner, the size of the tree builder's own delay buffers. Buffers already in series ahead of
+# the gate count toward COUNT, so that the ECO can call this on a block whose tree has some or all of them.
 # The buffers are placed at the gate and legalized by the caller's detailed placement.
 proc veq_delay_clock_gates {gates} {
   set block [ord::get_db_block]
@@ -18,19 +18,28 @@ proc veq_delay_clock_gates {gates} {
     }
     set clock_pin [$gate findITerm CLK]
     set stem "skewbuf_[string map {. _ [ _ ] _} $gate_name]"
-    set net [$clock_pin getNet]
+    # Count the skew buffers already in series ahead of the gate
     set present 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match ${stem}* [[$iterm getInst] getName]]} {
-        set present 1
+    set net [$clock_pin getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
       }
+      if {$driver eq "" || ![string match ${stem}* [$driver getName]]} {
+        break
+      }
+      incr present
+      set net [[$driver findITerm A] getNet]
     }
-    if {$present} {
-      puts "Clock gate $gate_name already has its skew buffers"
+    if {$present >= $count} {
+      puts "Clock gate $gate_name already has $present skew buffers"
       continue
     }
     lassign [$gate getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
+    for {set index $present} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $gate_name/CLK] \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $stem -net_name ${stem}_net
       [$clock_pin getNet] setSigType CLOCK
