@@ -652,7 +652,7 @@ loads are not used, because the leaf sizing sets the leaf loads afterwards. The 
 keeps three of the delay buffers that the tree builder put there to match the gated branches, and loses the rest:
 with all of them the register tree's S1 registers launch after the S2 registers that capture from them once the
 block is routed, and with none of them the port registers arrive over 0.5 ns before the mean. The basis generator's
-S2 gate is clocked two ``sg13g2_buf_8`` later and its S3 gate one, which is useful skew: S2 captures from those S1
+S2 gate is clocked three ``sg13g2_buf_8`` later and its S3 gate two, which is useful skew: S2 captures from those S1
 port registers and cannot take their clock earlier, while S3 and S4 have slack to give.
 
 Release 1.0 used ``sg13g2_buf_16`` at every level with a repeater every 100 um. Its 1,461 buffers drove five loads
