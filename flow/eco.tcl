@@ -34,6 +34,29 @@ proc veq_report_timing {title} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Nets whose extracted RC network leaves a load unreached from the driver, from the timer's annotation report
+proc veq_open_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set open_nets [dict create]
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[string match "Found * partially unannotated drivers*" $line]} {
+      set section partial
+    } elseif {[string match "Found *" $line]} {
+      set section ""
+    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> driver_name]} {
+      set net [get_nets -quiet -of_objects [get_pins $driver_name]]
+      if {![llength $net]} {
+        error "No net at the partially annotated driver $driver_name"
+      }
+      dict set open_nets [[sta::sta_to_db_net $net] getName] $driver_name
+    }
+  }
+  return $open_nets
+}
+
 proc veq_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -73,6 +96,13 @@ remove_fillers
 estimate_parasitics -placement
 veq_read_parasitics $::env(VEQ_ECO_SPEF)
 veq_report_timing "Before ECO round $round"
+
+# Route again the nets that the extraction reads open
+# On run r30's placement the routed block's extraction reached none of the eight loads of spare_g056_low_3 from its
+# tie cell (runs r30 to r32), and sign-off's parasitics check fails on such a net. Their wires are destroyed with
+# those of the touched nets below, and routed again.
+set open_nets [veq_open_nets]
+puts "ECO finds [dict size $open_nets] nets open in the extraction: [dict keys $open_nets]"
 
 # Keep the slew violators as the block's own extraction reads them, before any edit. In run r29's first round the
 # report taken after repair_design listed none of the ten SRAM input pins that the extraction had read over their
@@ -396,7 +426,8 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [veq_net_pins $net]}]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [veq_net_pins $net]
+    || [dict exists $open_nets $name]}]
   foreach iterm [$net getITerms] {
     if {$touched} {
       break
@@ -456,11 +487,12 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
+set open_after [dict size [veq_open_nets]]
 set met [expr {$setup_slack >= $::env(VEQ_ECO_SETUP_TARGET) && $hold_slack >= $::env(VEQ_ECO_HOLD_TARGET)
-  && $electrical == 0}]
+  && $electrical == 0 && $open_after == 0}]
 set status [open $stem.status w]
-puts $status [format "round %d setup %.3f hold %.3f slew and capacitance violations %d %s" $round $setup_slack \
-  $hold_slack $electrical [expr {$met ? "met" : "unmet"}]]
+puts $status [format "round %d setup %.3f hold %.3f slew and capacitance violations %d open nets %d %s" $round \
+  $setup_slack $hold_slack $electrical $open_after [expr {$met ? "met" : "unmet"}]]
 close $status
-puts [format "ECO round %d: worst setup %.3f ns, worst hold %.3f ns, %d slew and capacitance violations, targets %s" \
-  $round $setup_slack $hold_slack $electrical [expr {$met ? "met" : "not met"}]]
+puts [format "ECO round %d: worst setup %.3f ns, worst hold %.3f ns, %d slew and capacitance violations, %d open\
+  nets, targets %s" $round $setup_slack $hold_slack $electrical $open_after [expr {$met ? "met" : "not met"}]]
