@@ -261,7 +261,10 @@ specification or the flow.
        stages give little through skew.
      - A trial before any RTL change, with its stage table. S11 is restructured within its cycle (prefix adders,
        saturated outcomes in parallel), and the tightest stages are mapped for delay. No stage is added.
-     - The trial's record (run r25), a record per attempt, and the stage table of the record run.
+     - The trial's record (run r25), a record per attempt, and the stage table of the record run. On run r32's
+       routed block S2 was the last stage short (-0.186 ns), capturing from the S1 port registers that port skew
+       holds near the mean arrival; the S2 and S3 gates are clocked three and two buffers later (useful skew), and
+       r32's sign-off read every stage at +0.139 ns or better, with port skew at 0.460 ns against 0.5 ns.
      - open
    * - H2
      - medium
@@ -280,8 +283,10 @@ specification or the flow.
        and from clone sets outside S5 and S11 first.
      - The power estimate by class at the trial's placement (run r25), and ``make power-breakdown`` of the record
        run. On run r28's routed block the workload drew 74.54 mW in all, inside 76.4 mW, but the clock tree's buffers
-       and inverters drew 14.753 mW against their row of 13.600 mW, and ``make power-breakdown`` failed; no saving
-       on the clock side is made yet.
+       and inverters drew 14.753 mW against their row of 13.600 mW, and ``make power-breakdown`` failed. Merging the
+       gated trees' sibling leaves and leaving out the dummy loads (2215f5c) took the tree's estimate after the tree
+       from 10.43 to 8.37 mW, and on run r32's routed block the tree drew 12.294 mW and the block 72.436 mW, and
+       ``make power-breakdown`` passed. The record run's breakdown is still to come.
      - open
    * - H4
      - medium

@@ -6,7 +6,8 @@ Release 1.3 (in progress)
 
 Release 1.3 is the 150 MHz grade: a new base-layer build whose core clock runs at 6.6667 ns at the slow corner with
 OCV, carrying release 1.2's hand-off function (metal revision 1) bit and cycle exact, in the same outline, pins, pin
-orders and SRAM places, with the same spare-cell plan. It is not signed off yet, and RTL freeze is not declared.
+orders and SRAM places, with the same spare-cell plan. It is not signed off yet. RTL freeze is declared at the RTL of
+f986c38.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -53,6 +54,23 @@ What changed and why
   stage's load sat on it. An attribute only; the function is unchanged.
 - **LEF comparison** (commit 802cc9f): ``make lef-compare``, an own check of ``make signoff``, holds the grade's
   abstract to release 1.2's outline, pins and port layers (review H5).
+- **Register tree padding** (commits 2dfe4b2 and 72cb0f3), for run r29's sign-off, which failed port skew at 0.529
+  ns against 0.5 ns with all of the register tree's delay buffers skipped, and for run r30's block, whose port
+  registers read from 0.684 ns before the mean arrival to 0.414 ns after it. Three of the root's delay buffers are
+  kept; on run r32's routed block port skew read 0.454 ns.
+- **Merged gated leaves** (commit 2215f5c), for the clock tree's row of the power budget (14.72 mW against 13.60
+  mW in run r29, review H3). Below a clock gate, where a buffer drives two leaves with 8 sinks or fewer together, one
+  leaf takes both groups and the buffer above it becomes ``sg13g2_buf_2``; the tree builder's dummy loads are left
+  out. On run r30's placement 156 pairs merged, and the tree's estimate after the tree fell from 10.43 to 8.37 mW.
+- **Useful skew at S2** (commits 5fc1dc8, c7ea633 and 75905bd), for the stage-table line ``S2 -0.186
+  u_basis.m2_s2[24]`` of run r32's routed block, where S3 read +0.264 ns and S4 +0.805 ns: S2 captures from the S1
+  port registers, which port skew holds near the mean arrival. The basis generator's S2 gate is clocked three
+  ``sg13g2_buf_8`` later and its S3 gate two, after the tree and ahead of its repair.
+- **ECO** (commits 2dfe4b2, 8186a90, bc8b71e and 6388879): a delay cell ahead of each hold endpoint that the hold
+  repair leaves on its old driver (run r30: ``g_tap[2].operand_q_s4[1]`` at -0.002 ns for two rounds); a strong
+  buffer beside a hold delay cell that drives an SRAM input over its slew limit; every SRAM data input held within
+  90% of the view's slew limit; and every net that the extraction reads open routed again (run r32:
+  ``spare_g056_low_3``, which failed sign-off's parasitics check).
 
 Runs so far
 ~~~~~~~~~~~
@@ -93,16 +111,37 @@ Runs so far
      - ``y`` kept apart from its Booth code
      - 54.8% starting utilization; S2 the worst stage at placement (+0.108 ns); -0.48 ns at global routing;
        routed with no violations; +0.126 ns setup and -0.002 ns hold after two ECO rounds; stopped in the third
+   * - r30, ECO rounds 3 to 5
+     - the ECO's hold delay cells, the buffer beside a hold delay cell, and SRAM inputs within 90% of their limit
+     - +0.189, +0.207, +0.235 ns setup; hold +0.049 ns from round 3 on; the fifth round met every target
+   * - r31
+     - from r30's placement, three of the register tree's delay buffers kept
+     - -0.087 ns after the tree, -0.758 ns at global routing, -0.07 ns routed (flow's report); -0.226 ns after its
+       first ECO round; stopped
+   * - r32
+     - as r31, with merged gated leaves and no dummy loads; ECO again with the skew buffers (three and two) and the
+       open-net step
+     - clock tree estimate 8.37 mW after the tree (r31: 10.43 mW); -0.08 ns routed; ECO +0.024, +0.125, +0.139 ns;
+       ``SIGNOFF FAIL``, 29 passed, failed rebuilt and record; 72.47 mW, clock tree 12.29 mW against 13.60 mW; port
+       skew 0.460 ns; stage spread 0.85 ns; every own check passed
+   * - r33
+     - as r32, with two and one skew buffers placed after the tree
+     - +0.107 ns after the tree, -0.589 ns at global routing; stopped in detailed routing
+   * - r34
+     - as r33, with three and two
+     - +0.181 ns after the tree, -0.509 ns at global routing, +0.23 ns routed (flow's report); stopped in its first
+       ECO round
 
 Checked and not checked
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Checked: the lock, bench, coverage and mutants on the folded and restructured RTL (survivors 23 and 26, both
 equivalent); the equivalence of the new tap and slicer with release 1.2's, each seen failing on a broken copy; the
-synthesis area against 55.0% before each placement; sign-off, the views and every own check on two routed blocks at
-6.6667 ns (runs r28 and r29), neither signed off. Run r29 met the period, setup, hold and power goals, DRC, LVS and
-the electrical limits, and failed port skew by 0.03 ns; the register fanout fix of f986c38 and the clock tree's
-power row are not yet shown on a routed block. Not yet measured: a whole pass's build time from an empty
+synthesis area against 55.0% before each placement; sign-off, the views and every own check on three routed blocks
+at 6.6667 ns (runs r28, r29 and r32), none signed off. Run r32 passed every check but ``rebuilt`` and ``record``,
+which need the grade's views and record, and every own check, the register fanout fix of f986c38 and the clock
+tree's power row among them. Not checked: a one-command build of the flow of 6388879 or later through sign-off
+(run r32's ECO was assembled by hand, and run r34 stopped in its ECO); a whole pass's build time from an empty
 ``build/`` (every pass so far ran beside others, or was resumed after a session stop).
 
 Release 1.2

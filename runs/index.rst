@@ -340,3 +340,44 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - 0 router violations
      - 41,197
      - r30_y_kept_apart.rst
+   * - r31
+     - 72cb0f3
+     - from r30's placement: three register-tree delay buffers kept; routed, stopped after its first ECO round
+     - -0.226 (first ECO round, the ECO's extraction)
+     - not read
+     - +0.040 (first ECO round)
+     - 0 overflow
+     - 0 router violations
+     - 41,197
+     - r31_r34_clock_tree_and_skew.rst
+   * - r32
+     - 2215f5c
+     - as r31 with merged gated leaves and no dummy loads; routed; ECO again with the skew buffers of 5fc1dc8 and
+       c7ea633 (three rounds, two by hand); sign-off (FAIL: rebuilt, record; every own check passed)
+     - +0.139 (sign-off)
+     - 0.0 (sign-off)
+     - +0.045 (sign-off)
+     - 0 overflow
+     - 0
+     - 41,197
+     - r31_r34_clock_tree_and_skew.rst
+   * - r33
+     - 5fc1dc8
+     - as r32 with the S2 and S3 gates two and one buffers later from the tree on; stopped in detailed routing
+     - -0.589 (global routing)
+     - -35.3 (global routing)
+     - not run
+     - 0 overflow
+     - not run
+     - 41,197
+     - r31_r34_clock_tree_and_skew.rst
+   * - r34
+     - 75905bd
+     - as r33 with three and two buffers; routed, stopped in its first ECO round
+     - +0.23 (routed, the flow's report)
+     - not read
+     - not run
+     - 0 overflow
+     - 0 router violations
+     - 41,197
+     - r31_r34_clock_tree_and_skew.rst

@@ -9,10 +9,14 @@ swapped at frame boundaries.
 
 **Release 1.3, the 150 MHz grade, is in progress and not signed off.** It is a new base-layer build at a core
 period of 6.6667 ns with metal revision 1 folded into the RTL, bit and cycle exact, in release 1.2's outline and pins.
-What has landed for it and what is open is listed under Closed and open; the runs are r25 to r30, and the figures
-named for them come from the commits in `runs/index.rst`. The nearest pass so far is run r29 (RTL of 0c79fe6, ECO of
-fb2b5e7): `SIGNOFF FAIL veq (not signed off): 28 passed; failed: clocks, rebuilt, record`, with the period, setup
-(+0.201 ns), hold (+0.051 ns) and power (74.56 mW) goals met and port skew 0.03 ns over its 0.5 ns bar.
+What has landed for it and what is open is listed under Closed and open; the runs are r25 to r34, and the figures
+named for them come from the commits in `runs/index.rst`. The nearest pass so far is run r32 (flow of 2215f5c to the
+routed block, ECO with the useful-skew step of c7ea633 and the open-net step of 6388879, its last two rounds run by
+hand): `SIGNOFF FAIL veq (not signed off): 29 passed; failed: rebuilt, record`, with every own check passing, setup
++0.139 ns, hold +0.045 ns, 72.47 mW and the clock tree at 12.29 mW against its 13.60 mW row. `rebuilt` and `record`
+fail until the grade's views and record are committed by its record run. **RTL freeze of the grade is declared:**
+`rtl/` is that of f986c38, which run r32 carried through every check but those two; the changes since are in the
+flow. The record run, from a fresh clone of the flow of 6388879 or later, and the release run are open.
 
 **Release 1.2 is commit fe3ac01.** It gives release 1.1's block 100 spare groups in its base layers and makes a
 first functional change on them in metal alone, metal revision 1 (`ID` reads 0x56455112 and `STATUS` bit 13 flags a
@@ -25,7 +29,7 @@ guide is `doc/integration.rst`.
 
 | Release | Commit | Sign-off of record | Release run | Power on the workload | Worst setup, functional, slow | Worst hold |
 |---|---|---|---|---|---|---|
-| 1.3 (150 MHz grade) | in progress | not yet (nearest: r29, not signed off) | not yet | r29: 74.56 mW | r29: +0.201 ns | r29: +0.051 ns |
+| 1.3 (150 MHz grade) | in progress | not yet (nearest: r32, not signed off) | not yet | r32: 72.47 mW | r32: +0.139 ns | r32: +0.045 ns |
 | 1.2 base (spare cells) | fe3ac01 | r23 | r24 | 66.59 mW | +0.179 ns | +0.054 ns |
 | 1.2 metal revision 1 (hand-off) | fe3ac01 | r23 | r24 | 66.64 mW | +0.177 ns | +0.055 ns |
 | 1.1 | cd3e4d1 | r21 | r22 | 65.61 mW | +0.146 ns | +0.055 ns |
@@ -135,7 +139,13 @@ before any RTL change (run r25); the update loop restructured with prefix adders
 slicer's error sign taken in parallel, each proven equal to release 1.2's module (`make module-equivalence`); delay
 mapping of the tightest stages' input cones; the review rows H1 to H5 and K1; ECO rounds that remove buffer chains
 inside their margin, upsize slow clock leaves and the buffers ahead of slow SRAM inputs; `make lef-compare`, which
-holds the grade's abstract to release 1.2's outline, pins and port layers (passed on run r29's views).
+holds the grade's abstract to release 1.2's outline, pins and port layers (passed on the views of runs r29 and
+r32); three of the register tree's root delay buffers kept, for port skew (0.460 ns in run r32); merged sibling
+leaves below the clock gates and no dummy loads (the tree's estimate after the tree 8.37 mW against 10.43 mW, and
+12.29 mW routed in run r32 against 14.72 mW in run r29); the basis generator's S2 and S3 gates clocked three and two
+buffers later (useful skew; S2 from -0.186 ns to +0.139 ns in run r32); ECO steps that put delay cells ahead of the
+hold endpoints that the hold repair leaves, hold SRAM inputs within 90% of their slew limit and route again the nets
+that the extraction reads open; RTL freeze.
 
 Open, each a listed weakness rather than a failed check (see also `doc/release.rst`):
 - Release 1.2: the SRAM pin registers in the south rows of the middle band are about 150 um from a spare group,
@@ -152,17 +162,14 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
 - Release 1.3: the testbench runs `clk` at 6.65 ns, not 6.6667 ns, because at a 3 to 1 ratio with `cfg_clk` its
   request planner finds no launch edge 1 ns clear of `clk` (see the specification, Clocks and modes). The workload's
   power then reads about 0.25% high.
-- Release 1.3: not yet signed off, and RTL freeze is not declared. Run r28 (c2540a0) was signed off as far as
-  `SIGNOFF FAIL` on clock-pin slew (157 ps at the typical corner against 150 ps) and the setup goal (+0.093 ns).
-  Run r29 (RTL of 0c79fe6, ECO of fb2b5e7) failed only `clocks` besides `rebuilt` and `record`: port skew 0.529 ns
-  against 0.5 ns on two S1 input registers, which arrive early since the ungated register tree is clocked from
-  above all of its delay buffers. `rebuilt` and `record` fail until the grade's views and record are committed by
-  its record run. Of the own checks on r29, `fanout-check` failed on `y_code_q_s7[4]` (17 loads; fixed in the RTL
-  of f986c38, shown on no routed block yet) and `power-breakdown` failed on the clock tree (14.72 mW against its
-  13.60 mW row, review H3; the block draws 74.53 mW against 76.4 mW); the other own checks, `lef-compare` among
-  them, passed. Run r30 (f986c38) routed with no violations and was stopped in its third ECO round (+0.126 ns setup, -0.002 ns hold, eight SRAM input slews over), before sign-off. The build time of a whole pass (H4),
-  the views of the grade (H5) and the record and release runs are open (see `runs/index.rst` and
-  `doc/release.rst`).
+- Release 1.3: not signed off. Run r32 failed only `rebuilt` and `record`, which fail until the grade's views and
+  record are committed by its record run; every own check passed on it. Run r32 is not a one-command build: its
+  routed block came from the flow of 2215f5c, and its ECO from later scripts copied into the clone, with two rounds
+  run by hand (`runs/r31_r34_clock_tree_and_skew.rst`). The flow of 75905bd, which places the skew buffers itself
+  (run r34), routed with no violations at +0.23 ns in the flow's report and was stopped in its first ECO round;
+  no run of 6388879 or later has reached sign-off. Port skew stands at 0.460 ns against 0.5 ns, so the S1 port
+  registers cannot take an earlier clock. The build time of a whole pass (H4), the grade's views (H5), the record and
+  release runs, the grade's layout and spares pictures and the integration guide's figures are open.
 - The switch state and the waiting flag take the core reset synchronously, so a reset pulse in test mode with the
   clocks stopped does not clear them. The bench does not read STATUS after such a pulse alone.
 - `base_kernel` in the case generator was written for three linear taps, so at two the fifth-order tap of the older
@@ -171,8 +178,9 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
   its update path was the worst setup path of release 1.1 (+0.146 ns in run r21).
 - The clone sets hold 504 registers more than `ceil(loads / 16)` copies would need, 360 of them in the coefficient
   sets that the RTL copies once per multiply, roughly 4 mW on the workload. Release 1.1 leaves the RTL as it is.
-- The gated nets are built as H-trees below their gates without clustering, so they hold more levels and buffers
-  than their 20 to 132 sinks need. The tree builder's 233 dummy loads (0.33 mW) are kept.
+- The gated nets are built as H-trees below their gates without clustering; from release 1.3 on, sibling leaves
+  with 8 sinks or fewer together are merged after the tree, but the levels above them stay as the tree builder
+  made them.
 - `clock_tree_synthesis -delay_buffer_derate` is dropped without a message by the command's own Tcl (it tests
   `[info exists info exists keys(...)]`), and `set_cts_config -delay_buffer_derate` changed nothing in the trials of
   `runs/r18_clock_tree_trials.rst`.
