@@ -141,7 +141,7 @@ synthesis area against 55.0% before each placement; sign-off, the views and ever
 at 6.6667 ns (runs r28, r29 and r32), none signed off. Run r32 passed every check but ``rebuilt`` and ``record``,
 which need the grade's views and record, and every own check, the register fanout fix of f986c38 and the clock
 tree's power row among them. Not checked: a one-command build of the flow of 6388879 or later through sign-off
-(run r32's ECO was assembled by hand, and run r34 stopped in its ECO); a whole pass's build time from an empty
+(run r32's ECO was run partly outside the make loop, and run r34 stopped in its ECO); a whole pass's build time from an empty
 ``build/`` (every pass so far ran beside others, or was resumed after a session stop).
 
 Release 1.2

@@ -353,7 +353,7 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
    * - r32
      - 2215f5c
      - as r31 with merged gated leaves and no dummy loads; routed; ECO again with the skew buffers of 5fc1dc8 and
-       c7ea633 (three rounds, two by hand); sign-off (FAIL: rebuilt, record; every own check passed)
+       c7ea633 (three rounds, two outside the make loop); sign-off (FAIL: rebuilt, record; every own check passed)
      - +0.139 (sign-off)
      - 0.0 (sign-off)
      - +0.045 (sign-off)

@@ -181,10 +181,17 @@ of main copied into the clone and the gate list given in the environment, since 
      - +0.125
      - +0.048
      - 0, targets met
+   * - 3
+     - 0.25
+     - 3, 2 (present)
+     - +0.139
+     - +0.045
+     - 0, and no net open in the extraction (the open-net step of 6388879 rerouted ``spare_g056_low_3``)
 
-The second round was run by hand from the first round's block with the flow's own command line, and its block was
-copied to the ECO variant's final database as the flow's loop does; ``make signoff`` then ran the final report, GDS,
-views and sign-off from it.
+The second and third rounds were run outside the make loop, each from the previous round's block with the flow's own
+command line, and the third round's block was copied to the ECO variant's final database as the flow's loop does;
+``make signoff`` then ran the final report, GDS, views and sign-off from it. The third round followed a first
+sign-off attempt on the second round's block, which stopped at the open net (below).
 
 Run r32, sign-off
 -----------------

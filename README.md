@@ -11,8 +11,8 @@ swapped at frame boundaries.
 period of 6.6667 ns with metal revision 1 folded into the RTL, bit and cycle exact, in release 1.2's outline and pins.
 What has landed for it and what is open is listed under Closed and open; the runs are r25 to r34, and the figures
 named for them come from the commits in `runs/index.rst`. The nearest pass so far is run r32 (flow of 2215f5c to the
-routed block, ECO with the useful-skew step of c7ea633 and the open-net step of 6388879, its last two rounds run by
-hand): `SIGNOFF FAIL veq (not signed off): 29 passed; failed: rebuilt, record`, with every own check passing, setup
+routed block, ECO with the useful-skew step of c7ea633 and the open-net step of 6388879, its last two rounds run
+outside the make loop): `SIGNOFF FAIL veq (not signed off): 29 passed; failed: rebuilt, record`, with every own check passing, setup
 +0.139 ns, hold +0.045 ns, 72.47 mW and the clock tree at 12.29 mW against its 13.60 mW row. `rebuilt` and `record`
 fail until the grade's views and record are committed by its record run. **RTL freeze of the grade is declared:**
 `rtl/` is that of f986c38, which run r32 carried through every check but those two; the changes since are in the
@@ -165,7 +165,7 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
 - Release 1.3: not signed off. Run r32 failed only `rebuilt` and `record`, which fail until the grade's views and
   record are committed by its record run; every own check passed on it. Run r32 is not a one-command build: its
   routed block came from the flow of 2215f5c, and its ECO from later scripts copied into the clone, with two rounds
-  run by hand (`runs/r31_r34_clock_tree_and_skew.rst`). The flow of 75905bd, which places the skew buffers itself
+  run outside the make loop (`runs/r31_r34_clock_tree_and_skew.rst`). The flow of 75905bd, which places the skew buffers itself
   (run r34), routed with no violations at +0.23 ns in the flow's report and was stopped in its first ECO round;
   no run of 6388879 or later has reached sign-off. Port skew stands at 0.460 ns against 0.5 ns, so the S1 port
   registers cannot take an earlier clock. The build time of a whole pass (H4), the grade's views (H5), the record and
