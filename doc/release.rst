@@ -129,8 +129,8 @@ Runs so far
      - +0.107 ns after the tree, -0.589 ns at global routing; stopped in detailed routing
    * - r34
      - as r33, with three and two
-     - +0.181 ns after the tree, -0.509 ns at global routing, +0.23 ns routed (flow's report); stopped in its first
-       ECO round
+     - +0.181 ns after the tree, -0.509 ns at global routing, +0.23 ns routed (flow's report); +0.141 ns setup and
+       +0.051 ns hold after its first ECO round, with 3 slew and capacitance violations; stopped in its second
 
 Checked and not checked
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,7 +141,7 @@ synthesis area against 55.0% before each placement; sign-off, the views and ever
 at 6.6667 ns (runs r28, r29 and r32), none signed off. Run r32 passed every check but ``rebuilt`` and ``record``,
 which need the grade's views and record, and every own check, the register fanout fix of f986c38 and the clock
 tree's power row among them. Not checked: a one-command build of the flow of 6388879 or later through sign-off
-(run r32's ECO was run partly outside the make loop, and run r34 stopped in its ECO); a whole pass's build time from an empty
+(run r32's ECO was run partly outside the make loop, and run r34 stopped in its second ECO round); a whole pass's build time from an empty
 ``build/`` (every pass so far ran beside others, or was resumed after a session stop).
 
 Release 1.2

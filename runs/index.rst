@@ -373,10 +373,10 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - r31_r34_clock_tree_and_skew.rst
    * - r34
      - 75905bd
-     - as r33 with three and two buffers; routed, stopped in its first ECO round
-     - +0.23 (routed, the flow's report)
+     - as r33 with three and two buffers; routed, stopped in its second ECO round
+     - +0.141 (first ECO round, the ECO's extraction)
      - not read
-     - not run
+     - +0.051 (first ECO round)
      - 0 overflow
      - 0 router violations
      - 41,197

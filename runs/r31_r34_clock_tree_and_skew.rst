@@ -267,8 +267,9 @@ Run r34 is the flow of 75905bd from the tree on: merged leaves, three register-t
 gates clocked three and two buffers later by the flow itself. Its worst setup slack read +0.181 ns after the tree's
 repair and -0.509 ns at the end of the repair at global routing (r33, with two and one: +0.107 and -0.589 ns; r32,
 with none: -0.085 and -0.779 ns). Detailed routing ended with no violations, and the flow's report of the routed
-block read +0.23 ns (r32: -0.08 ns). The ECO's own extraction read -0.018 ns before its first round. Its commit
-predates the open-net step of 6388879. The run was stopped in its first ECO round at the session's end, before
-sign-off.
+block read +0.23 ns (r32: -0.08 ns). The ECO's own extraction read -0.018 ns before its first round, and the
+first round ended at +0.141 ns setup and +0.051 ns hold with 3 slew and capacitance violations, so a second round
+followed. Its commit predates the open-net step of 6388879. The run was stopped in its second ECO round at the
+session's end, before sign-off.
 
 ``runs/r32_units.png`` is r32's block after the ECO, coloured by unit (``scripts/unit_picture.py``).

@@ -166,8 +166,9 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
   record are committed by its record run; every own check passed on it. Run r32 is not a one-command build: its
   routed block came from the flow of 2215f5c, and its ECO from later scripts copied into the clone, with two rounds
   run outside the make loop (`runs/r31_r34_clock_tree_and_skew.rst`). The flow of 75905bd, which places the skew buffers itself
-  (run r34), routed with no violations at +0.23 ns in the flow's report and was stopped in its first ECO round;
-  no run of 6388879 or later has reached sign-off. Port skew stands at 0.460 ns against 0.5 ns, so the S1 port
+  (run r34), routed with no violations at +0.23 ns in the flow's report, read +0.141 ns setup and +0.051 ns hold
+  after its first ECO round with 3 slew and capacitance violations left, and was stopped in its second; no run of
+  6388879 or later has reached sign-off. Port skew stands at 0.460 ns against 0.5 ns, so the S1 port
   registers cannot take an earlier clock. The build time of a whole pass (H4), the grade's views (H5), the record and
   release runs, the grade's layout and spares pictures and the integration guide's figures are open.
 - The switch state and the waiting flag take the core reset synchronously, so a reset pulse in test mode with the
