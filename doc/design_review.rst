@@ -264,8 +264,10 @@ specification or the flow.
      - The trial's record (run r25), a record per attempt, and the stage table of the record run. On run r32's
        routed block S2 was the last stage short (-0.186 ns), capturing from the S1 port registers that port skew
        holds near the mean arrival; the S2 and S3 gates are clocked three and two buffers later (useful skew), and
-       r32's sign-off read every stage at +0.139 ns or better, with port skew at 0.460 ns against 0.5 ns.
-     - open
+       r32's sign-off read every stage at +0.139 ns or better, with port skew at 0.460 ns against 0.5 ns. The
+       record run r35's stage table reads every stage at +0.160 ns or better (S2 the worst, S11 +0.271 ns), with
+       port skew at 0.454 ns.
+     - closed
    * - H2
      - medium
      - The outline is fixed and the CI check holds starting utilization at 54 +/- 1%, which leaves about 21,000 um2
@@ -286,15 +288,18 @@ specification or the flow.
        and inverters drew 14.753 mW against their row of 13.600 mW, and ``make power-breakdown`` failed. Merging the
        gated trees' sibling leaves and leaving out the dummy loads (2215f5c) took the tree's estimate after the tree
        from 10.43 to 8.37 mW, and on run r32's routed block the tree drew 12.294 mW and the block 72.436 mW, and
-       ``make power-breakdown`` passed. The record run's breakdown is still to come.
-     - open
+       ``make power-breakdown`` passed. In the record run r35 every class is within its row: the tree 12.318 mW of
+       13.6, flip-flops 43.271 of 44.0, other logic 16.261 of 17.0, and the block 72.610 mW (sign-off 72.640 mW) of
+       76.4.
+     - closed
    * - H4
      - medium
      - The record and release runs cannot run together, and at release 1.2's speed the two take about 5 h 38 min,
        beyond one session.
      - The first full pass measures a build at 6.6667 ns, and the record run and the release run each run in a
        session of their own.
-     - The build time in each run's record.
+     - The build time in each run's record. The record run r35 took 2 h 34 min from an empty ``build/``, its first
+       1 h 50 min beside another run; the release run's is still to come.
      - open
    * - H5
      - medium
@@ -304,7 +309,10 @@ specification or the flow.
        the eco variant.
      - ``rebuilt`` in the record and release runs, and ``make lef-compare`` (an own check of ``make signoff``),
        which holds the abstract's outline, pins and port layers to release 1.2's and was seen failing on a copy
-       with one pin moved by 0.1 um.
+       with one pin moved by 0.1 um. In the record run r35 ``rebuilt`` failed on release 1.2's models, as it
+       should, and passed 3 of 3 on the same build once the grade's models were committed (sign-off with the
+       release bars at c5a3065); ``make lef-compare``
+       passed. The release run's ``rebuilt`` is still to come.
      - open
    * - K1
      - medium
@@ -313,5 +321,5 @@ specification or the flow.
      - The accumulator's low 13 bits are added in Kogge-Stone prefix adders in the RTL, and S11's input cone is
        mapped for delay. ``make module-equivalence`` proves the new tap equal to release 1.2's.
      - The trial's stage table and worst S11 path (run r25: 31 cells, -0.262 ns before repair), and the stage
-       table of the record run.
-     - open
+       table of the record run (run r35: S11 +0.271 ns, ``g_tap[4].coefficient_i[21]``).
+     - closed

@@ -10,7 +10,7 @@ do is given in the Oloron-VEQ interface, and the behaviour behind them in the Ol
 .. figure:: images/units.png
    :width: 100%
 
-   Units of the routed block of run r21 (release 1.1), drawn by ``scripts/unit_picture.py``. Registers are coloured by the unit
+   Units of the block of run r35 (release 1.3's record run) after the ECO, drawn by ``scripts/unit_picture.py``. Registers are coloured by the unit
    that owns them, and each logic cell by the unit of the nearest register that it feeds. The four SRAMs are outlined.
 
 Every figure that comes from a layout is collected in `Measured figures`_, with the run it was measured on.
@@ -157,7 +157,7 @@ put them in the configuration and run the ``ir`` check again.
 Clocks
 ------
 
-``clk`` (137.5 MHz) and ``cfg_clk`` (50 MHz) are asynchronous to each other. Each drives a tree of its own inside the
+``clk`` (150 MHz from release 1.3, 137.5 MHz before) and ``cfg_clk`` (50 MHz) are asynchronous to each other. Each drives a tree of its own inside the
 block, and the SRAM clock pins hang on the ``clk`` register tree. Treat each clock pin as a sink whose tree goes on
 inside the block for the mean insertion delay in `Measured figures`_. The port budgets below count from that mean
 arrival at the block's registers, not from the clock pin, so balance your tree to it: a register of yours that is
@@ -282,7 +282,8 @@ Power
 -----
 
 The block's power is measured on the sustained workload of the block testbench: 20,000 1024-QAM symbols through a
-channel model at one symbol per cycle, with adaptation on, ``clk`` at 137.5 MHz and ``cfg_clk`` at 50 MHz. Activity
+channel model at one symbol per cycle, with adaptation on, ``clk`` at 150 MHz (6.65 ns in the testbench, see the
+release note) and ``cfg_clk`` at 50 MHz. Activity
 comes from a gate-level run of the final netlist without cell delays, so glitch power is left out. The SRAMs are read
 and written only around profile switches, so their share is small. Two instances take twice the power in the table.
 
@@ -295,9 +296,9 @@ Release 1.2 adds 100 spare groups to the base layers and makes its first metal-o
 - ``ID`` reads 0x56455112 (0x56455102 before). Take the tap count from ``ID[3:0]`` and the metal revision from
   ``ID[7:4]``, as the Oloron-VEQ interface gives them.
 - ``STATUS`` bit 13 is ``output_clipped`` (W1C), which read 0 before.
-- The committed timing models are metal revision 1's (run r23). The change adds loads to the D inputs of the output
+- Release 1.2's committed timing models were metal revision 1's (run r23). The change adds loads to the D inputs of the output
   registers and the Q outputs of some register-port registers, so some internal paths and the clock-to-output arcs of
-  a few registers moved. The port arcs are within sign-off's ``rebuilt`` tolerance of the models that are committed.
+  a few registers moved. The port arcs are within sign-off's ``rebuilt`` tolerance of the models that release 1.2 committed.
 
 What stays as in release 1.1: the outline, the abstract (``veq.lef`` is unchanged), the pins and their shapes, the pin
 orders, the supply pins and straps, the feed points, the clock ports and the scan chains' ports. The spare flops sit
@@ -310,10 +311,20 @@ Release 1.3, the 150 MHz grade
 Release 1.3 runs ``clk`` at 150 MHz (6.6667 ns) with release 1.2's hand-off function, so it drops into the same slot
 of the modem floorplan. What stays: the outline, the pins and their shapes and layers, the pin orders, the SRAM
 places, the supply pins and straps, the feed points, ``ID`` (0x56455112) and the whole register map. What you will see
-change is the timing: the Liberty models are rebuilt for the 150 MHz block, the power on the workload rises toward
-the grade's budget of 76.4 mW, and the clock insertion delay and skew move with the new tree. The grade is not
-signed off yet, so the views committed in ``views/`` are still those of release 1.2's metal revision 1, and the
-figures below are release 1.2's.
+change is the timing and the power:
+
+- The slow and fast Liberty models in ``views/`` are the grade's, written from run r35's block at 150 MHz; the
+  abstract ``veq.lef`` is unchanged, and ``make lef-compare`` found no difference from release 1.2's outline, pins
+  and pin layers.
+- Power on the workload is 72.64 mW at 150 MHz against the grade's limit of 76.4 mW (66.64 mW for release 1.2's
+  hand-off at 137.5 MHz). The energy per cycle is release 1.2's.
+- The ``clk`` tree is new: the mean insertion delay is 2.017 ns at the slow corner and 0.801 ns at the fast corner
+  (1.817 and 0.722 ns in release 1.2), and the port registers sit within 0.454 ns of that mean at the slow corner
+  (0.168 ns in release 1.2), so balance your tree to the new mean and allow for the wider offset in your own budget
+  checks. ``cfg_clk`` is as before within 0.02 ns.
+
+The grade is not signed off yet: its record run r35 is committed and its release run is open. The figures below are
+run r35's.
 
 Hand-off views
 --------------
@@ -363,12 +374,13 @@ at every corner, and every fast arc faster than its slow twin. It fails on a vie
 Measured figures
 ----------------
 
-Figures are from run r23 (metal revision 1 of release 1.2, the hand-off, built at commit 727ba0f and signed off at
-2009c33), except the last row, which is from run r08. The release run r24 (commit fe3ac01) rebuilt metal revision 1
-to the same routed database, byte for byte, so the figures hold for the release. The drop comes from sign-off's ``ir`` check with the feed points above. Clock figures take each
-register's arrival midway between its early and late arrival, so the 5% derates cancel. Skew is the spread of those
-arrivals over every register of the clock, and the port register offset is the largest distance from the mean of a
-register that launches to an output or captures from an input. Release 1.1's figures were measured the same way on run r21.
+Figures are from run r35, the record run of release 1.3 (commit be5c69d, one ``make signoff`` from an empty
+``build/``), except the last row, which is from run r08. The drop comes from sign-off's ``ir`` check with the feed
+points above. Clock figures take each register's arrival midway between its early and late arrival, so the 5%
+derates cancel. Skew is the spread of those arrivals over every register of the clock, and the port register offset
+is the largest distance from the mean of a register that launches to an output or captures from an input. Release
+1.2's figures (run r23) and release 1.1's (run r21) were measured the same way and are in the guide of each
+release's commit.
 
 .. list-table::
    :header-rows: 1
@@ -378,81 +390,81 @@ register that launches to an output or captures from an input. Release 1.1's fig
      - Fast, 1.32 V, -40 C
      - Typical, 1.20 V, 25 C
      - Source
-   * - ``clk`` insertion delay, mean of 4,742 registers
-     - 1.817 ns
-     - 0.722 ns
+   * - ``clk`` insertion delay, mean of 4,747 registers
+     - 2.017 ns
+     - 0.801 ns
      -
-     - run r23
+     - run r35
    * - ``clk`` insertion delay, least and most
-     - 1.561, 1.995 ns
-     - 0.624, 0.779 ns
+     - 1.528, 2.417 ns
+     - 0.611, 0.946 ns
      -
-     - run r23
+     - run r35
    * - ``clk`` skew
-     - 0.434 ns
-     - 0.156 ns
+     - 0.889 ns
+     - 0.335 ns
      -
-     - run r23
-   * - ``clk`` port register offset, 415 registers
-     - 0.168 ns
-     - 0.046 ns
+     - run r35
+   * - ``clk`` port register offset, 413 registers
+     - 0.454 ns
+     - 0.175 ns
      -
-     - run r23
+     - run r35
    * - ``clk`` at the four SRAM clock pins
-     - 1.677 to 1.729 ns
-     - 0.676 to 0.692 ns
+     - 1.644 to 1.770 ns
+     - 0.661 to 0.710 ns
      -
-     - run r23
+     - run r35
    * - ``cfg_clk`` insertion delay, mean of 79 registers
-     - 0.396 ns
-     - 0.159 ns
+     - 0.385 ns
+     - 0.155 ns
      -
-     - run r23
+     - run r35
    * - ``cfg_clk`` insertion delay, least and most
-     - 0.366, 0.462 ns
-     - 0.149, 0.182 ns
+     - 0.363, 0.456 ns
+     - 0.149, 0.179 ns
      -
-     - run r23
+     - run r35
    * - ``cfg_clk`` skew
-     - 0.096 ns
-     - 0.032 ns
+     - 0.093 ns
+     - 0.030 ns
      -
-     - run r23
+     - run r35
    * - ``cfg_clk`` port register offset, 78 registers
-     - 0.066 ns
-     - 0.022 ns
+     - 0.070 ns
+     - 0.024 ns
      -
-     - run r23
+     - run r35
    * - Power on the workload, one instance
      -
      -
-     - 66.64 mW (55.5 mA)
-     - run r23
+     - 72.64 mW (60.5 mA)
+     - run r35
    * - Power of the clock network, the flip-flops, the logic and the SRAMs
      -
      -
-     - 13.54, 39.37, 13.72, 0.008 mW
-     - run r23
+     - 12.76, 43.29, 16.58, 0.009 mW
+     - run r35
    * - Leakage, within the power above
      -
      -
      - 0.011 mW
-     - run r23
+     - run r35
    * - Static drop on ``VDD``, fed at the 216 crossings
      -
      -
-     - 0.096% (1.16 mV)
-     - run r23
+     - 0.130% (1.56 mV)
+     - run r35
    * - Static drop on ``VSS``, fed at the 216 crossings
      -
      -
-     - 0.123% (1.48 mV)
-     - run r23
+     - 0.106% (1.27 mV)
+     - run r35
    * - Share of the 3% drop left to the top level, ``VDD`` and ``VSS``
      -
      -
-     - 2.904% (34.84 mV), 2.877% (34.52 mV)
-     - run r23
+     - 2.870% (34.44 mV), 2.894% (34.73 mV)
+     - run r35
    * - Static drop fed over every TopMetal1 strap, ``VDD`` and ``VSS``
      -
      -
@@ -475,16 +487,17 @@ points in the sign-off configuration no longer match the routed DEF. ``make unit
 Checked at block level
 ----------------------
 
-The sign-offs of run r23, the record run of release 1.2, ran every check that applies to a block, on the base and
-on metal revision 1: the testbench on RTL and netlists (the patched bench on metal revision 1), coverage and
-mutants, equivalence, clock-domain crossings, setup and hold in both modes at the slow, typical and fast corners
-with extracted parasitics and 5% on-chip variation, port budgets and the clock skew at port registers, slew,
-capacitance and fanout, placement, routing, antennas inside the block, the supply grid, static drop, power, DRC, LVS,
-and on metal revision 1 the committed views against a fresh build and the ``frozen`` comparison with the base. Every
-check passed. The project's own scripts passed on both levels the scan shift through every chain, the four-state
-reset simulation, register fanout, the per-stage slack table, the outline, the absence of TopMetal2 and the feed
-points, and the power breakdown against sign-off's power, and ``make views`` held the views to each other.
-CI holds the placed block to the floorplan targets.
+The sign-off of run r35, the record run of release 1.3, ran every check that applies to a block: the testbench
+on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at the
+slow, typical and fast corners with extracted parasitics and 5% on-chip variation, port budgets and the clock skew at
+port registers, slew, capacitance and fanout, placement, routing, antennas inside the block, the supply grid, static
+drop, power, DRC, LVS and the committed views against a fresh build. Every check passed but the last, which read
+release 1.2's timing models, still committed at that time; on the grade's models, committed from that build, it
+passed. The project's own scripts passed the scan shift through every chain, the four-state reset simulation,
+register fanout, the per-stage slack table, the outline, the absence of TopMetal2, the feed points, the abstract
+against release 1.2's, and the power breakdown against sign-off's power, and ``make views`` held the views to each
+other. CI holds the placed block to the floorplan targets. Release 1.2's sign-offs (run r23) ran the same checks on
+its base and on metal revision 1.
 
 Not checked at block level, so left to you:
 

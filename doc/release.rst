@@ -6,8 +6,9 @@ Release 1.3 (in progress)
 
 Release 1.3 is the 150 MHz grade: a new base-layer build whose core clock runs at 6.6667 ns at the slow corner with
 OCV, carrying release 1.2's hand-off function (metal revision 1) bit and cycle exact, in the same outline, pins, pin
-orders and SRAM places, with the same spare-cell plan. It is not signed off yet. RTL freeze is declared at the RTL of
-f986c38.
+orders and SRAM places, with the same spare-cell plan. RTL freeze is declared at the RTL of f986c38. Its record run
+r35 (commit be5c69d) is done and its views and record are committed (c5a3065); it is not signed off until its release
+run, one ``make release`` from a fresh clone of the record's commit with an empty ``build/``, passes.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -131,18 +132,135 @@ Runs so far
      - as r33, with three and two
      - +0.181 ns after the tree, -0.509 ns at global routing, +0.23 ns routed (flow's report); +0.141 ns setup and
        +0.051 ns hold after its first ECO round, with 3 slew and capacitance violations; stopped in its second
+   * - r34, sign-off
+     - r34's routed block at be5c69d: the ECO again with the open-net step, views and sign-off
+     - ECO +0.141 and +0.160 ns; ``SIGNOFF FAIL``, 29 passed, failed rebuilt and record (release 1.2's views and
+       record); every own check passed; the same final database and views as r35
+   * - r35
+     - the record run: one ``make signoff SIGNOFF_ARGS=--record`` at be5c69d from an empty ``build/``
+     - 2 h 34 min; ``SIGNOFF FAIL``, 29 passed, failed only ``rebuilt`` (release 1.2's committed models); setup
+       +0.160 ns, hold +0.050 ns, 72.64 mW; every own check passed. At c5a3065, on the same build with the release
+       bars: ``SIGNOFF PASS veq: 31 passed``, ``rebuilt`` 3 of 3, ``record`` 19 of 19
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before is release 1.2's base (record run r23, 137.5 MHz), and the same figures scaled to 150 MHz: power by 150 /
+137.5, slack by the 0.606 ns that the period loses, as if no path changed. After is the record run r35
+(``runs/r35_record_1_3.rst``). Power is on the workload at the typical corner, by the classes of the specification's
+budget (``runs/r23_base_power_breakdown.txt``, ``runs/r35_power_breakdown.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 base (r23)
+     - Scaled to 150 MHz
+     - Release 1.3 (r35)
+     - 150 MHz budget or bar
+   * - Period (ns)
+     - 7.2727
+     - 6.6667
+     - 6.6667
+     - 6.6667
+   * - Worst setup, functional, slow (ns)
+     - +0.179
+     - -0.427
+     - +0.160
+     - at least +0.10
+   * - Worst hold, every mode and corner (ns)
+     - +0.054
+     -
+     - +0.050
+     - at least +0.03
+   * - Power, the block (mW)
+     - 66.59
+     - 72.64
+     - 72.64
+     - 76.4
+   * - Clock tree buffers (mW)
+     - 13.15
+     - 14.34
+     - 12.32
+     - 13.6
+   * - Clock gates (mW)
+     - 0.38
+     - 0.42
+     - 0.43
+     - 0.5
+   * - Flip-flops (mW)
+     - 39.37
+     - 42.95
+     - 43.27
+     - 44.0
+   * - Hold cells (mW)
+     - 0.19
+     - 0.21
+     - 0.32
+     - 0.5
+   * - Other logic (mW)
+     - 13.49
+     - 14.71
+     - 16.26
+     - 17.0
+   * - Stage spread (ns)
+     - 0.931
+     -
+     - 0.873
+     - within 1.8
+   * - Logic cells, flip-flops
+     - 38,173, 4,721
+     -
+     - 41,197, 4,726
+     - 66,000 ceiling
+   * - Cell area (um2), starting utilization
+     - 794,370, not in its record
+     -
+     - 825,543, 54.8%
+     - 54 +/- 1%
+   * - ``clk`` insertion mean, slow / fast (ns)
+     - 1.817 / 0.722
+     -
+     - 2.017 / 0.801
+     - reported
+   * - ``clk`` skew, slow / fast (ns)
+     - 0.434 / 0.156
+     -
+     - 0.889 / 0.335
+     - reported; port skew at most 0.5 (r35: 0.454)
+   * - Clock tree buffers, hold cells
+     - 1,387, 1,240
+     -
+     - 1,225, 1,358
+     -
+   * - Static drop
+     - 0.123%
+     -
+     - 0.130%
+     - at most 3%
+
+The scaled column shows what the grade had to recover: 0.61 ns of setup, and 0.74 mW on the clock tree's row. The
+tree, with its merged leaves and no dummy loads, reads 2.02 mW below its scaled figure, and other logic 1.55 mW above
+its own; the delay mapping, the prefix adders and the repair at 6.6667 ns all changed that logic and were not
+measured apart. The block's power equals the scaled figure. The ``clk`` skew of r35 includes the skew buffers at
+the S2 and S3 gates and the register tree's three kept delay buffers, whose share was not measured apart; port skew
+and clock-pin slew pass.
 
 Checked and not checked
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Checked: the lock, bench, coverage and mutants on the folded and restructured RTL (survivors 23 and 26, both
 equivalent); the equivalence of the new tap and slicer with release 1.2's, each seen failing on a broken copy; the
-synthesis area against 55.0% before each placement; sign-off, the views and every own check on three routed blocks
-at 6.6667 ns (runs r28, r29 and r32), none signed off. Run r32 passed every check but ``rebuilt`` and ``record``,
-which need the grade's views and record, and every own check, the register fanout fix of f986c38 and the clock
-tree's power row among them. Not checked: a one-command build of the flow of 6388879 or later through sign-off
-(run r32's ECO was run partly outside the make loop, and run r34 stopped in its second ECO round); a whole pass's build time from an empty
-``build/`` (every pass so far ran beside others, or was resumed after a session stop).
+synthesis area against 55.0% before each placement; sign-off, the views and every own check on four routed blocks at
+6.6667 ns (runs r28, r29, r32 and r34), none signed off; the record run r35, one command from an empty ``build/``,
+which passed every check but ``rebuilt`` (release 1.2's committed models) and every own check, and sign-off with
+the release bars on the same build once the grade's views and record were committed (``SIGNOFF PASS veq: 31
+passed``). The record run's build time, 2 h 34 min beside another
+run for its first 1 h 50 min (review H4). Run r34's re-run ECO and run r35 gave the same final database and views byte
+for byte, and r35's synthesis and placement equalled r34's.
+
+Not checked: the release run, which is to run in a session of its own from a fresh clone of the record's commit and
+is the only run that rebuilds the block and compares it with the grade's record and views.
 
 Release 1.2
 -----------

@@ -1,22 +1,24 @@
 # Oloron-VEQ
 
 Oloron-VEQ (`veq`) is the decision-directed Volterra equalizer of a 1024-QAM microwave backhaul modem, hardened as
-one flat IHP SG13G2 block, signed off at 137.5 MHz up to release 1.2 and being moved to 150 MHz in release 1.3. It takes one complex symbol per cycle from carrier recovery on the west edge,
+one flat IHP SG13G2 block, signed off at 137.5 MHz up to release 1.2 and being moved to 150 MHz in release 1.3. It
+takes one complex symbol per cycle from carrier recovery on the west edge,
 multiplies two linear taps, two third-order and one fifth-order memory tap, slices the sum for QPSK through
 1024-QAM (square and cross), adapts every coefficient by sign-error LMS, and passes equalized samples and hard
 decisions to the LDPC demapper on the east edge. Kernels for 16 profiles sit in four 64x64 single-port SRAMs and are
 swapped at frame boundaries.
 
-**Release 1.3, the 150 MHz grade, is in progress and not signed off.** It is a new base-layer build at a core
-period of 6.6667 ns with metal revision 1 folded into the RTL, bit and cycle exact, in release 1.2's outline and pins.
-What has landed for it and what is open is listed under Closed and open; the runs are r25 to r34, and the figures
-named for them come from the commits in `runs/index.rst`. The nearest pass so far is run r32 (flow of 2215f5c to the
-routed block, ECO with the useful-skew step of c7ea633 and the open-net step of 6388879, its last two rounds run
-outside the make loop): `SIGNOFF FAIL veq (not signed off): 29 passed; failed: rebuilt, record`, with every own check passing, setup
-+0.139 ns, hold +0.045 ns, 72.47 mW and the clock tree at 12.29 mW against its 13.60 mW row. `rebuilt` and `record`
-fail until the grade's views and record are committed by its record run. **RTL freeze of the grade is declared:**
-`rtl/` is that of f986c38, which run r32 carried through every check but those two; the changes since are in the
-flow. The record run, from a fresh clone of the flow of 6388879 or later, and the release run are open.
+**Release 1.3, the 150 MHz grade, has its record run and awaits its release run; it is not signed off yet.** It is a
+new base-layer build at a core period of 6.6667 ns with metal revision 1 folded into the RTL, bit and cycle exact, in
+release 1.2's outline and pins. Its record run r35, one `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` in a
+fresh clone of be5c69d with an empty `build/`, took 2 h 34 min and read `SIGNOFF FAIL veq (not signed off): 29
+passed; failed: rebuilt`, with every own check passing: `rebuilt` failed only because release 1.2's timing models were
+still committed. Its views, record and pictures are committed in c5a3065, and sign-off with the release bars on
+that build at c5a3065 then read `SIGNOFF PASS veq: 31 passed` (`rebuilt` 3 of 3, `record` 19 of 19; not the release
+run, since it rebuilt nothing). Setup +0.160 ns at the slow corner, hold +0.050 ns, 72.64 mW against 76.4 mW, port skew 0.454 ns against
+0.5 ns (`runs/r35_record_1_3.rst`). **RTL freeze of the grade is declared:** `rtl/` is that of f986c38. Open: the
+release run, one `make release` from a fresh clone of the record's commit with an empty `build/`, in a session of its
+own. The runs of the grade are r25 to r35 (`runs/index.rst`).
 
 **Release 1.2 is commit fe3ac01.** It gives release 1.1's block 100 spare groups in its base layers and makes a
 first functional change on them in metal alone, metal revision 1 (`ID` reads 0x56455112 and `STATUS` bit 13 flags a
@@ -29,7 +31,7 @@ guide is `doc/integration.rst`.
 
 | Release | Commit | Sign-off of record | Release run | Power on the workload | Worst setup, functional, slow | Worst hold |
 |---|---|---|---|---|---|---|
-| 1.3 (150 MHz grade) | in progress | not yet (nearest: r32, not signed off) | not yet | r32: 72.47 mW | r32: +0.139 ns | r32: +0.045 ns |
+| 1.3 (150 MHz grade) | record in c5a3065; release commit to come | r35 (record run; `SIGNOFF PASS veq: 31 passed` with the release bars on its build at c5a3065) | not yet | 72.64 mW | +0.160 ns | +0.050 ns |
 | 1.2 base (spare cells) | fe3ac01 | r23 | r24 | 66.59 mW | +0.179 ns | +0.054 ns |
 | 1.2 metal revision 1 (hand-off) | fe3ac01 | r23 | r24 | 66.64 mW | +0.177 ns | +0.055 ns |
 | 1.1 | cd3e4d1 | r21 | r22 | 65.61 mW | +0.146 ns | +0.055 ns |
@@ -44,15 +46,39 @@ item is judged as it was.
 
 ![Block by unit](doc/images/units.png)
 
-The picture shows the routed block of run r21 (release 1.1) coloured by unit: the four SRAMs along the south and
-north edges, the centre gap between the north pair under the control pins, and the taps filling the middle band.
+The picture shows the block of run r35 (release 1.3's record run) after the ECO, coloured by unit: the four SRAMs
+along the south and north edges, the centre gap between the north pair under the control pins, the input and basis
+generator at the west, the sum tree and slicer in the north-east, and the taps filling the middle band.
 
 ![Spare groups](doc/images/spares.png)
 
-The second picture shows metal revision 1 of run r23 with its 100 spare groups (black) and the 66 spares that the
-change uses (red), near the output stage at the east and the register core in the centre gap.
+The second picture shows the same block with its 100 spare groups (black). Metal revision 1 is folded into the
+grade's RTL, so no spare is used; release 1.2's picture of the change on its spares is at fe3ac01.
 
 ## Targets and results
+
+### Release 1.3, run r35
+
+Every figure is from run r35, the record run of release 1.3 (commit be5c69d, one `make signoff
+SIGNOFF_ARGS=--record` from an empty `build/`; `runs/r35_record_1_3.rst`). The release run is still to come. Targets
+not listed are as release 1.2's below, and were met in r35: throughput, latency, update delay, bench, coverage,
+mutants, outline, die area, electrical, DRC, LVS, scan and reset.
+
+| Target | Specification | Measured in r35 |
+|---|---|---|
+| Period | 6.6667 ns (150 MHz) | 6.6667 ns |
+| Setup, functional, slow | at least +0.10 ns | +0.160 ns (S2, `u_basis.m2_code_s2[18]`) |
+| Setup, every mode and corner | no negative slack | func typ +1.607, fast +2.308; shift slow +0.602, typ +3.064, fast +4.442 ns |
+| Hold, every mode and corner | at least +0.03 ns | func slow +0.147, typ +0.090, fast +0.050; shift slow +0.169, typ +0.090, fast +0.050 ns |
+| Power on the workload | at most 76.4 mW | 72.64 mW; by class against the 150 MHz budget: clock tree 12.32 of 13.6, clock gates 0.43 of 0.5, flip-flops 43.27 of 44.0, hold cells 0.32 of 0.5, other logic 16.26 of 17.0, SRAMs 0.009 of 0.1 (`runs/r35_power_breakdown.txt`) |
+| Stage slack spread | within 1.8 ns | 0.873 ns (S10 forward +1.033, S2 +0.160; `runs/r35_stage_slack.txt`) |
+| Register fanout | at most 16 | 0 over (`runs/r35_register_fanout.txt`) |
+| Starting utilization | 54 +/- 1% | 54.8% |
+| Logic cells, flip-flops, cell area | 66,000 ceiling | 41,197, 4,726, 825,543 um2 (56,154 placed cells) |
+| Static drop | at most 3% | 0.130% `VDD`, 0.106% `VSS` |
+| Clock | port skew at most 0.5 ns, clock-pin slew at most 150 ps | `clk` mean 2.017 ns, skew 0.889 ns, port skew 0.454 ns (slow); 0.801, 0.335 and 0.175 ns (fast); slew 135.8 ps (typical); 1,225 tree buffers (937 `buf_2`, 44 `buf_4`, 244 `buf_8`), 1,358 hold cells |
+| Outline, pins, pin layers | release 1.2's | equal (`runs/r35_lef_compare.txt`) |
+| Sign-off | SIGNOFF PASS | `--record`: `SIGNOFF FAIL veq (not signed off): 29 passed; failed: rebuilt` on release 1.2's committed models; at c5a3065 on the same build with `--release`: `SIGNOFF PASS veq: 31 passed` (`runs/r35_release_bars.txt`); the release run from an empty `build/` is to come |
 
 ### Release 1.2, runs r23 and r24
 
@@ -139,13 +165,16 @@ before any RTL change (run r25); the update loop restructured with prefix adders
 slicer's error sign taken in parallel, each proven equal to release 1.2's module (`make module-equivalence`); delay
 mapping of the tightest stages' input cones; the review rows H1 to H5 and K1; ECO rounds that remove buffer chains
 inside their margin, upsize slow clock leaves and the buffers ahead of slow SRAM inputs; `make lef-compare`, which
-holds the grade's abstract to release 1.2's outline, pins and port layers (passed on the views of runs r29 and
-r32); three of the register tree's root delay buffers kept, for port skew (0.460 ns in run r32); merged sibling
+holds the grade's abstract to release 1.2's outline, pins and port layers (passed on the views of runs r29, r32 and
+r35); three of the register tree's root delay buffers kept, for port skew (0.460 ns in run r32); merged sibling
 leaves below the clock gates and no dummy loads (the tree's estimate after the tree 8.37 mW against 10.43 mW, and
 12.29 mW routed in run r32 against 14.72 mW in run r29); the basis generator's S2 and S3 gates clocked three and two
 buffers later (useful skew; S2 from -0.186 ns to +0.139 ns in run r32); ECO steps that put delay cells ahead of the
 hold endpoints that the hold repair leaves, hold SRAM inputs within 90% of their slew limit and route again the nets
-that the extraction reads open; RTL freeze.
+that the extraction reads open; RTL freeze; the record run r35 from an empty `build/` in 2 h 34 min (build time,
+review H4), with the grade's slow and fast timing models committed and held by `rebuilt` (review H5), its record in
+`runs/signoff.csv`, its unit and spares pictures, stage table, fanout list, power breakdown, LEF comparison and
+clock reports, and the integration guide's figures of the grade.
 
 Open, each a listed weakness rather than a failed check (see also `doc/release.rst`):
 - Release 1.2: the SRAM pin registers in the south rows of the middle band are about 150 um from a spare group,
@@ -162,15 +191,14 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
 - Release 1.3: the testbench runs `clk` at 6.65 ns, not 6.6667 ns, because at a 3 to 1 ratio with `cfg_clk` its
   request planner finds no launch edge 1 ns clear of `clk` (see the specification, Clocks and modes). The workload's
   power then reads about 0.25% high.
-- Release 1.3: not signed off. Run r32 failed only `rebuilt` and `record`, which fail until the grade's views and
-  record are committed by its record run; every own check passed on it. Run r32 is not a one-command build: its
-  routed block came from the flow of 2215f5c, and its ECO from later scripts copied into the clone, with two rounds
-  run outside the make loop (`runs/r31_r34_clock_tree_and_skew.rst`). The flow of 75905bd, which places the skew buffers itself
-  (run r34), routed with no violations at +0.23 ns in the flow's report, read +0.141 ns setup and +0.051 ns hold
-  after its first ECO round with 3 slew and capacitance violations left, and was stopped in its second; no run of
-  6388879 or later has reached sign-off. Port skew stands at 0.460 ns against 0.5 ns, so the S1 port
-  registers cannot take an earlier clock. The build time of a whole pass (H4), the grade's views (H5), the record and
-  release runs, the grade's layout and spares pictures and the integration guide's figures are open.
+- Release 1.3: not signed off. The record run r35 (2 h 34 min from an empty `build/`) passed every check but
+  `rebuilt`, which read release 1.2's committed models, and every own check; its views and record are committed
+  (c5a3065), and on its build at that commit sign-off with the release bars read `SIGNOFF PASS veq: 31 passed`. The release run, one `make release` from a fresh clone of the record's commit, is open and is to run in a
+  session of its own (review H4). Port skew stands at 0.454 ns against 0.5 ns, so the S1 port registers cannot take an
+  earlier clock, and S2, which captures from them, is the worst stage (+0.160 ns).
+- Release 1.3: `duplicates` lists two pairs of repeated code in the flow, left unrefactored so that the release run
+  builds with the record run's scripts: the upward tree walks of `veq_ungated_from_root` and
+  `veq_below_clock_gate` in `flow/post_cts.tcl` (11 lines), and a driver lookup in `flow/eco.tcl` (8 lines).
 - The switch state and the waiting flag take the core reset synchronously, so a reset pulse in test mode with the
   clocks stopped does not clear them. The bench does not read STATUS after such a pulse alone.
 - `base_kernel` in the case generator was written for three linear taps, so at two the fifth-order tap of the older
