@@ -299,8 +299,9 @@ specification or the flow.
      - The first full pass measures a build at 6.6667 ns, and the record run and the release run each run in a
        session of their own.
      - The build time in each run's record. The record run r35 took 2 h 34 min from an empty ``build/``, its first
-       1 h 50 min beside another run; the release run's is still to come.
-     - open
+       1 h 50 min beside another run, and the release run r36 took 2 h 04 min from an empty ``build/``, alone on the
+       machine, each in a session of its own: 4 h 38 min together.
+     - closed
    * - H5
      - medium
      - With the configuration of metal revision 1 off the main line, the ``rebuilt`` entries and the views' source
@@ -311,9 +312,10 @@ specification or the flow.
        which holds the abstract's outline, pins and port layers to release 1.2's and was seen failing on a copy
        with one pin moved by 0.1 um. In the record run r35 ``rebuilt`` failed on release 1.2's models, as it
        should, and passed 3 of 3 on the same build once the grade's models were committed (sign-off with the
-       release bars at c5a3065); ``make lef-compare``
-       passed. The release run's ``rebuilt`` is still to come.
-     - open
+       release bars at c5a3065); ``make lef-compare`` passed. In the release run r36 ``rebuilt`` passed 3 of 3 on
+       views built from an empty ``build/`` (the LEF equal, both timing models 0 entries apart), and ``make
+       lef-compare`` found 0 differences.
+     - closed
    * - K1
      - medium
      - Release 1.2's worst path (``g_tap[4]`` ``error_for_i_s10[0]`` to ``coefficient_i[38]``) is about 40 cells

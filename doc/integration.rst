@@ -323,8 +323,9 @@ change is the timing and the power:
   (0.168 ns in release 1.2), so balance your tree to the new mean and allow for the wider offset in your own budget
   checks. ``cfg_clk`` is as before within 0.02 ns.
 
-The grade is not signed off yet: its record run r35 is committed and its release run is open. The figures below are
-run r35's.
+The grade is signed off: its release run r36 read ``SIGNOFF PASS veq: 31 passed`` with the same figures as its record
+run r35. The figures below are run r35's. r36's sign-off read the same power, drop and timing figures, and ``make
+integration-figures`` on r36's build, after the run, gave the same clock reports.
 
 Hand-off views
 --------------

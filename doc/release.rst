@@ -1,14 +1,15 @@
 Oloron-VEQ releases
 ===================
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3
+-----------
 
 Release 1.3 is the 150 MHz grade: a new base-layer build whose core clock runs at 6.6667 ns at the slow corner with
 OCV, carrying release 1.2's hand-off function (metal revision 1) bit and cycle exact, in the same outline, pins, pin
-orders and SRAM places, with the same spare-cell plan. RTL freeze is declared at the RTL of f986c38. Its record run
-r35 (commit be5c69d) is done and its views and record are committed (c5a3065); it is not signed off until its release
-run, one ``make release`` from a fresh clone of the record's commit with an empty ``build/``, passes.
+orders and SRAM places, with the same spare-cell plan. RTL freeze is declared at the RTL of f986c38. Release 1.3 is
+commit d7d0a98. Its record run r35 (commit be5c69d) wrote its views and record, committed in c5a3065, and its release
+run r36, one ``make release SIGNOFF_JOBS=8`` in a fresh clone of d7d0a98 with an empty ``build/``, read ``SIGNOFF PASS
+veq: 31 passed`` with every own check passing in 2 h 04 min (``runs/r36_release_1_3.rst``).
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -73,8 +74,8 @@ What changed and why
   90% of the view's slew limit; and every net that the extraction reads open routed again (run r32:
   ``spare_g056_low_3``, which failed sign-off's parasitics check).
 
-Runs so far
-~~~~~~~~~~~
+Runs
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -141,13 +142,17 @@ Runs so far
      - 2 h 34 min; ``SIGNOFF FAIL``, 29 passed, failed only ``rebuilt`` (release 1.2's committed models); setup
        +0.160 ns, hold +0.050 ns, 72.64 mW; every own check passed. At c5a3065, on the same build with the release
        bars: ``SIGNOFF PASS veq: 31 passed``, ``rebuilt`` 3 of 3, ``record`` 19 of 19
+   * - r36
+     - the release run: one ``make release SIGNOFF_JOBS=8`` at d7d0a98 from an empty ``build/``
+     - 2 h 04 min; ``SIGNOFF PASS veq: 31 passed``, ``rebuilt`` 3 of 3, ``record`` 19 of 19; every own check passed;
+       every figure, and the databases from synthesis to the block after the ECO byte for byte, equal to r35's
 
 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Before is release 1.2's base (record run r23, 137.5 MHz), and the same figures scaled to 150 MHz: power by 150 /
 137.5, slack by the 0.606 ns that the period loses, as if no path changed. After is the record run r35
-(``runs/r35_record_1_3.rst``). Power is on the workload at the typical corner, by the classes of the specification's
+(``runs/r35_record_1_3.rst``), whose figures the release run r36 read again unchanged. Power is on the workload at the typical corner, by the classes of the specification's
 budget (``runs/r23_base_power_breakdown.txt``, ``runs/r35_power_breakdown.txt``).
 
 .. list-table::
@@ -257,10 +262,14 @@ which passed every check but ``rebuilt`` (release 1.2's committed models) and ev
 the release bars on the same build once the grade's views and record were committed (``SIGNOFF PASS veq: 31
 passed``). The record run's build time, 2 h 34 min beside another
 run for its first 1 h 50 min (review H4). Run r34's re-run ECO and run r35 gave the same final database and views byte
-for byte, and r35's synthesis and placement equalled r34's.
+for byte, and r35's synthesis and placement equalled r34's. The release run r36, one ``make release`` from a fresh
+clone of d7d0a98 with an empty ``build/``, alone on the machine: ``SIGNOFF PASS veq: 31 passed``, with ``rebuilt``
+equal to the committed views and ``record`` equal to r35's record, and every own check passing, in 2 h 04 min (review
+H4); its databases from synthesis to the block after the ECO were those of r35 byte for byte.
 
-Not checked: the release run, which is to run in a session of its own from a fresh clone of the record's commit and
-is the only run that rebuilds the block and compares it with the grade's record and views.
+Not checked: with the release bars, sign-off ran 590 rules of the DRC deck in r36 and noted that the kit's extra rules
+are not run for a release of over 10,000 cells; all 862 rules ran, with no marker, on the same layout in r35. The
+SRAMs stay the kit's black boxes to DRC and LVS, and metal density was not checked.
 
 Release 1.2
 -----------

@@ -350,29 +350,6 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - 0 router violations
      - 41,197
      - r31_r34_clock_tree_and_skew.rst
-   * - r34, sign-off
-     - be5c69d
-     - r34's routed block, ECO again (two rounds, the open-net step), views and sign-off (FAIL: rebuilt, record;
-       every own check passed); the same final database and views as r35
-     - +0.160 (sign-off)
-     - 0.0 (sign-off)
-     - +0.050 (sign-off)
-     - 0 overflow
-     - 0
-     - 41,197
-     - r35_record_1_3.rst
-   * - r35
-     - be5c69d (record and views committed in c5a3065)
-     - record run of release 1.3: one ``make signoff SIGNOFF_ARGS=--record`` from an empty ``build/`` in 2 h 34 min;
-       sign-off FAIL only on ``rebuilt`` (release 1.2's committed models), every own check passed; 72.64 mW; at
-       c5a3065 with the release bars on the same build, ``SIGNOFF PASS veq: 31 passed``
-     - +0.160 (sign-off)
-     - 0.0 (sign-off)
-     - +0.050 (sign-off)
-     - 0 overflow
-     - 0
-     - 41,197
-     - r35_record_1_3.rst
    * - r32
      - 2215f5c
      - as r31 with merged gated leaves and no dummy loads; routed; ECO again with the skew buffers of 5fc1dc8 and
@@ -418,7 +395,8 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
    * - r35
      - be5c69d (record and views committed in c5a3065)
      - record run of release 1.3: one ``make signoff SIGNOFF_ARGS=--record`` from an empty ``build/`` in 2 h 34 min;
-       sign-off FAIL only on ``rebuilt`` (release 1.2's committed models), every own check passed; 72.64 mW
+       sign-off FAIL only on ``rebuilt`` (release 1.2's committed models), every own check passed; 72.64 mW; at
+       c5a3065 with the release bars on the same build, ``SIGNOFF PASS veq: 31 passed``
      - +0.160 (sign-off)
      - 0.0 (sign-off)
      - +0.050 (sign-off)
@@ -426,3 +404,14 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - 0
      - 41,197
      - r35_record_1_3.rst
+   * - r36
+     - d7d0a98, fresh clone beside the lock, empty ``build/`` (release run of release 1.3)
+     - release run of release 1.3: one ``make release SIGNOFF_JOBS=8`` in 2 h 04 min; ``SIGNOFF PASS veq: 31
+       passed``, every own check passed; 72.64 mW; every figure and the final database equal r35's
+     - +0.160 (sign-off)
+     - 0.0 (sign-off)
+     - +0.050 (sign-off)
+     - 0 overflow
+     - 0
+     - 41,197
+     - r36_release_1_3.rst

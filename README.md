@@ -1,24 +1,23 @@
 # Oloron-VEQ
 
 Oloron-VEQ (`veq`) is the decision-directed Volterra equalizer of a 1024-QAM microwave backhaul modem, hardened as
-one flat IHP SG13G2 block, signed off at 137.5 MHz up to release 1.2 and being moved to 150 MHz in release 1.3. It
+one flat IHP SG13G2 block, signed off at 137.5 MHz up to release 1.2 and at 150 MHz in release 1.3. It
 takes one complex symbol per cycle from carrier recovery on the west edge,
 multiplies two linear taps, two third-order and one fifth-order memory tap, slices the sum for QPSK through
 1024-QAM (square and cross), adapts every coefficient by sign-error LMS, and passes equalized samples and hard
 decisions to the LDPC demapper on the east edge. Kernels for 16 profiles sit in four 64x64 single-port SRAMs and are
 swapped at frame boundaries.
 
-**Release 1.3, the 150 MHz grade, has its record run and awaits its release run; it is not signed off yet.** It is a
-new base-layer build at a core period of 6.6667 ns with metal revision 1 folded into the RTL, bit and cycle exact, in
-release 1.2's outline and pins. Its record run r35, one `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` in a
-fresh clone of be5c69d with an empty `build/`, took 2 h 34 min and read `SIGNOFF FAIL veq (not signed off): 29
-passed; failed: rebuilt`, with every own check passing: `rebuilt` failed only because release 1.2's timing models were
-still committed. Its views, record and pictures are committed in c5a3065, and sign-off with the release bars on
-that build at c5a3065 then read `SIGNOFF PASS veq: 31 passed` (`rebuilt` 3 of 3, `record` 19 of 19; not the release
-run, since it rebuilt nothing). Setup +0.160 ns at the slow corner, hold +0.050 ns, 72.64 mW against 76.4 mW, port skew 0.454 ns against
-0.5 ns (`runs/r35_record_1_3.rst`). **RTL freeze of the grade is declared:** `rtl/` is that of f986c38. Open: the
-release run, one `make release` from a fresh clone of the record's commit with an empty `build/`, in a session of its
-own. The runs of the grade are r25 to r35 (`runs/index.rst`).
+**Release 1.3, the 150 MHz grade, is commit d7d0a98 and is signed off.** It is a new base-layer build at a core
+period of 6.6667 ns with metal revision 1 folded into the RTL, bit and cycle exact, in release 1.2's outline and pins.
+Its release run r36, one `make release SIGNOFF_JOBS=8` in a fresh clone of d7d0a98 beside the lock with an empty
+`build/`, read **SIGNOFF PASS veq: 31 passed** (`rebuilt` 3 of 3, `record` 19 of 19), with every own check passing,
+in 2 h 04 min (`runs/r36_release_1_3.rst`). Every figure of it, and its final database byte for byte, equal those of
+the record run r35 (one `make signoff SIGNOFF_ARGS=--record` at be5c69d from an empty `build/`, 2 h 34 min;
+`runs/r35_record_1_3.rst`), whose views and record are committed in c5a3065. Setup +0.160 ns at the slow corner, hold
++0.050 ns, 72.64 mW against 76.4 mW, port skew 0.454 ns against 0.5 ns. RTL freeze of the grade: `rtl/` is that of
+f986c38. The runs of the grade are r25 to r36 (`runs/index.rst`). Release 1.3 is rebuilt and judged from a fresh clone
+beside this checkout, with an empty `build/`, by `git checkout d7d0a98` and `make release SIGNOFF_JOBS=8`.
 
 **Release 1.2 is commit fe3ac01.** It gives release 1.1's block 100 spare groups in its base layers and makes a
 first functional change on them in metal alone, metal revision 1 (`ID` reads 0x56455112 and `STATUS` bit 13 flags a
@@ -31,7 +30,7 @@ guide is `doc/integration.rst`.
 
 | Release | Commit | Sign-off of record | Release run | Power on the workload | Worst setup, functional, slow | Worst hold |
 |---|---|---|---|---|---|---|
-| 1.3 (150 MHz grade) | record in c5a3065; release commit to come | r35 (record run; `SIGNOFF PASS veq: 31 passed` with the release bars on its build at c5a3065) | not yet | 72.64 mW | +0.160 ns | +0.050 ns |
+| 1.3 (150 MHz grade) | d7d0a98 | r35 (record in c5a3065) | r36 | 72.64 mW | +0.160 ns | +0.050 ns |
 | 1.2 base (spare cells) | fe3ac01 | r23 | r24 | 66.59 mW | +0.179 ns | +0.054 ns |
 | 1.2 metal revision 1 (hand-off) | fe3ac01 | r23 | r24 | 66.64 mW | +0.177 ns | +0.055 ns |
 | 1.1 | cd3e4d1 | r21 | r22 | 65.61 mW | +0.146 ns | +0.055 ns |
@@ -57,14 +56,15 @@ grade's RTL, so no spare is used; release 1.2's picture of the change on its spa
 
 ## Targets and results
 
-### Release 1.3, run r35
+### Release 1.3, runs r35 and r36
 
-Every figure is from run r35, the record run of release 1.3 (commit be5c69d, one `make signoff
-SIGNOFF_ARGS=--record` from an empty `build/`; `runs/r35_record_1_3.rst`). The release run is still to come. Targets
-not listed are as release 1.2's below, and were met in r35: throughput, latency, update delay, bench, coverage,
-mutants, outline, die area, electrical, DRC, LVS, scan and reset.
+Every figure is from run r35, the record run of release 1.3 (commit be5c69d, one `make signoff SIGNOFF_ARGS=--record`
+from an empty `build/`; `runs/r35_record_1_3.rst`), and was read the same in its release run r36 (commit d7d0a98, one
+`make release` from an empty `build/`; `runs/r36_release_1_3.rst`). Targets not listed are as release 1.2's below,
+and were met in both runs: throughput, latency, update delay, bench, coverage, mutants, outline, die area,
+electrical, DRC, LVS, scan and reset.
 
-| Target | Specification | Measured in r35 |
+| Target | Specification | Measured in r35 and r36 |
 |---|---|---|
 | Period | 6.6667 ns (150 MHz) | 6.6667 ns |
 | Setup, functional, slow | at least +0.10 ns | +0.160 ns (S2, `u_basis.m2_code_s2[18]`) |
@@ -78,7 +78,7 @@ mutants, outline, die area, electrical, DRC, LVS, scan and reset.
 | Static drop | at most 3% | 0.130% `VDD`, 0.106% `VSS` |
 | Clock | port skew at most 0.5 ns, clock-pin slew at most 150 ps | `clk` mean 2.017 ns, skew 0.889 ns, port skew 0.454 ns (slow); 0.801, 0.335 and 0.175 ns (fast); slew 135.8 ps (typical); 1,225 tree buffers (937 `buf_2`, 44 `buf_4`, 244 `buf_8`), 1,358 hold cells |
 | Outline, pins, pin layers | release 1.2's | equal (`runs/r35_lef_compare.txt`) |
-| Sign-off | SIGNOFF PASS | `--record`: `SIGNOFF FAIL veq (not signed off): 29 passed; failed: rebuilt` on release 1.2's committed models; at c5a3065 on the same build with `--release`: `SIGNOFF PASS veq: 31 passed` (`runs/r35_release_bars.txt`); the release run from an empty `build/` is to come |
+| Sign-off | SIGNOFF PASS | release run r36 with `--release`: `SIGNOFF PASS veq: 31 passed` (`runs/r36_signoff.txt`); record run r35 with `--record`: `SIGNOFF FAIL veq (not signed off): 29 passed; failed: rebuilt` on release 1.2's committed models, then at c5a3065 on the same build with `--release`: `SIGNOFF PASS veq: 31 passed` (`runs/r35_release_bars.txt`) |
 
 ### Release 1.2, runs r23 and r24
 
@@ -156,7 +156,7 @@ patched bench (the `clipflag` test), coverage and mutants; the metal-only ECO st
 passed`, `SIGNOFF PASS veq_mr1: 32 passed`, both with `--release`), each level with every own check passing.
 `make ci` runs the function checks and the flow through global placement.
 
-For release 1.3 (the 150 MHz grade), closed so far: metal revision 1 folded into the RTL, model, testbench, cases and
+For release 1.3 (the 150 MHz grade), closed: metal revision 1 folded into the RTL, model, testbench, cases and
 design description, which equal the locked bench and cases, with `eco/mr1/`, its flow stage and its sign-off
 configuration left on the release 1.2 commit; the 6.6667 ns core period in the constraints and the grade's goals in
 `signoff/veq.toml`; the 150 MHz power budget by class in the specification, held by `make power-breakdown`; the stage
@@ -174,7 +174,9 @@ hold endpoints that the hold repair leaves, hold SRAM inputs within 90% of their
 that the extraction reads open; RTL freeze; the record run r35 from an empty `build/` in 2 h 34 min (build time,
 review H4), with the grade's slow and fast timing models committed and held by `rebuilt` (review H5), its record in
 `runs/signoff.csv`, its unit and spares pictures, stage table, fanout list, power breakdown, LEF comparison and
-clock reports, and the integration guide's figures of the grade.
+clock reports, and the integration guide's figures of the grade; and the release run r36, one `make release` at
+d7d0a98 from an empty `build/` in 2 h 04 min (`SIGNOFF PASS veq: 31 passed`, every own check passing, every figure
+and the final database equal to r35's).
 
 Open, each a listed weakness rather than a failed check (see also `doc/release.rst`):
 - Release 1.2: the SRAM pin registers in the south rows of the middle band are about 150 um from a spare group,
@@ -191,13 +193,13 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
 - Release 1.3: the testbench runs `clk` at 6.65 ns, not 6.6667 ns, because at a 3 to 1 ratio with `cfg_clk` its
   request planner finds no launch edge 1 ns clear of `clk` (see the specification, Clocks and modes). The workload's
   power then reads about 0.25% high.
-- Release 1.3: not signed off. The record run r35 (2 h 34 min from an empty `build/`) passed every check but
-  `rebuilt`, which read release 1.2's committed models, and every own check; its views and record are committed
-  (c5a3065), and on its build at that commit sign-off with the release bars read `SIGNOFF PASS veq: 31 passed`. The release run, one `make release` from a fresh clone of the record's commit, is open and is to run in a
-  session of its own (review H4). Port skew stands at 0.454 ns against 0.5 ns, so the S1 port registers cannot take an
-  earlier clock, and S2, which captures from them, is the worst stage (+0.160 ns).
+- Release 1.3: port skew stands at 0.454 ns against 0.5 ns, so the S1 port registers cannot take an earlier clock,
+  and S2, which captures from them, is the worst stage (+0.160 ns).
+- Release 1.3: with the release bars, sign-off ran 590 rules of the DRC deck in run r36, with its note that the kit's
+  extra rules are not run for a release of over 10,000 cells; all 862 ran, with no marker, in the record run r35 on
+  the same layout.
 - Release 1.3: `duplicates` lists two pairs of repeated code in the flow, left unrefactored so that the release run
-  builds with the record run's scripts: the upward tree walks of `veq_ungated_from_root` and
+  built with the record run's scripts: the upward tree walks of `veq_ungated_from_root` and
   `veq_below_clock_gate` in `flow/post_cts.tcl` (11 lines), and a driver lookup in `flow/eco.tcl` (8 lines).
 - The switch state and the waiting flag take the core reset synchronously, so a reset pulse in test mode with the
   clocks stopped does not clear them. The bench does not read STATUS after such a pulse alone.
@@ -214,7 +216,8 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
   `[info exists info exists keys(...)]`), and `set_cts_config -delay_buffer_derate` changed nothing in the trials of
   `runs/r18_clock_tree_trials.rst`.
 - Sign-off's `rtl` check rests some compare points on 20,000 random cycles rather than a proof: 15 of 16,012 on
-  the base and 12 of 16,015 on metal revision 1 in runs r23 and r24 (23 in run r21, 17 in run r16).
+  the base and 12 of 16,015 on metal revision 1 in runs r23 and r24 (23 in run r21, 17 in run r16), and 28 of
+  16,003 in runs r35 and r36.
 - Not checked at block level: timing across the boundary and flat timing of the modem, capture in test mode and
   ATPG, the top level's own grid, dynamic drop and current density, metal density, antennas on nets that cross the
   block edge. The SRAMs are the kit's black boxes to DRC and LVS.
@@ -229,7 +232,7 @@ module in `$PYTHON_EXE`), the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with p
 |---|---|
 | `make ci` | the test command: model unit tests, case regeneration check, bench, coverage and mutants, the module equivalence proofs, beside the flow through global placement with its checks and the early sign-off |
 | `make signoff` | everything from a clean checkout to the GDS after the ECO in `build/veq/`, then the views, `signoff run signoff/veq.toml` and every own check |
-| `make release` | as `make signoff`, with the release bars (`--release`), which allow nothing open and compare the figures with `runs/signoff.csv`; run r24 (release 1.2, with metal revision 1) took 3 h 34 min from an empty `build/` |
+| `make release` | as `make signoff`, with the release bars (`--release`), which allow nothing open and compare the figures with `runs/signoff.csv`; run r36 (release 1.3) took 2 h 04 min from an empty `build/`, and run r24 (release 1.2, with metal revision 1) 3 h 34 min |
 | `make module-equivalence` | proves the restructured tap and slicer equal to release 1.2's, register by register |
 | `make placed-stages`, `make placed-power` | the stage table at the slow corner and the power by class of a placed database (`PLACED_ODB`, default `3_place.odb`) |
 | `make spares-picture` | the spare groups over the final block |
