@@ -181,7 +181,6 @@ module veq #(
     .LINEAR_TAPS (LINEAR_TAPS)
   ) u_reg_core (
     .clk                (clk),
-    .rst_n              (core_rst_n),
     .bank_rst_n         (bank_rst_n),
     .handshake_rst_n    (handshake_rst_n),
     .request            (request),
@@ -217,7 +216,6 @@ module veq #(
   // Profile switch
   veq_switch_ctrl u_switch_ctrl (
     .clk                (clk),
-    .rst_n              (core_rst_n),
     .bank_rst_n         (bank_rst_n),
     .in_valid           (in_valid),
     .in_frame_start     (in_frame_start),
@@ -334,6 +332,7 @@ module veq #(
   ) u_datapath (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .bank_rst_n       (bank_rst_n),
     .scan_en          (scan_en),
     .in_valid         (in_valid),
     .in_frame_start   (in_frame_start),

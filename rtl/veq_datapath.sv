@@ -5,6 +5,8 @@ module veq_datapath #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  // reset of the register port's fields, for the output stage's STATUS flag
+  input  logic               bank_rst_n,
   input  logic               scan_en,
   input  logic               in_valid,
   input  logic               in_frame_start,
@@ -293,6 +295,7 @@ module veq_datapath #(
   veq_output_stage u_output (
     .clk             (clk),
     .rst_n           (rst_n),
+    .bank_rst_n      (bank_rst_n),
     .scan_en         (scan_en),
     .valid_s7        (valid_s7),
     .valid_s8        (valid_s8),

@@ -2,6 +2,7 @@
 module veq_output_stage (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        bank_rst_n,
   input  logic        scan_en,
   input  logic        valid_s7,
   input  logic        valid_s8,
@@ -110,9 +111,10 @@ module veq_output_stage (
   assign clipped = equalized & (out_i_next == 12'h800 | out_i_next == 12'h7FF
                                 | out_q_next == 12'h800 | out_q_next == 12'h7FF);
 
-  // Record a clipped output, a set in the same cycle wins over a clear
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Record a clipped output, a set in the same cycle wins over a clear. The flag is on the bank reset with the rest
+  // of STATUS, so that a register read sees every field from one cycle.
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
       output_clipped_q <= 1'b0;
     end else if (clipped) begin
       output_clipped_q <= 1'b1;

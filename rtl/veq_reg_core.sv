@@ -3,7 +3,6 @@ module veq_reg_core #(
   parameter int LINEAR_TAPS = 2
 ) (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        bank_rst_n,
   input  logic        handshake_rst_n,
   // request from the config front end
@@ -188,9 +187,10 @@ module veq_reg_core #(
     end
   end
 
-  // Record a refused bank access, a set in the same cycle wins over a clear
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Record a refused bank access, a set in the same cycle wins over a clear. The bit is on the bank reset, as every
+  // other field of STATUS and CTRL, so a read taken in the last cycle before the reset sees all of them unreset.
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
       bank_error_q <= 1'b0;
     end else if (take && select_bank_data && bank_refused) begin
       bank_error_q <= 1'b1;

@@ -1,7 +1,6 @@
 // Profile switch tracker
 module veq_switch_ctrl (
   input  logic       clk,
-  input  logic       rst_n,
   input  logic       bank_rst_n,
   // west pins and bist_en, in cycle 0
   input  logic       in_valid,
@@ -219,9 +218,10 @@ module veq_switch_ctrl (
     end
   end
 
-  // Record a frame start that came too early, a set in the same cycle wins over a clear
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Record a frame start that came too early, a set in the same cycle wins over a clear. The bit is on the bank
+  // reset with the rest of STATUS, so that a register read sees every field from one cycle.
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
       short_notice_q <= 1'b0;
     end else if (short_frame) begin
       short_notice_q <= 1'b1;

@@ -1419,6 +1419,74 @@ module veq_tb;
       check_slots(bank_addr_shadow - 9'd1, 1, $sformatf("slot written first after %s", reset_name(reset_kind)));
   endtask
 
+  // A STATUS read with a core reset at every offset; the read returns the register as it stood before the reset or
+  // after it, never a word with some fields already reset and others not
+  task automatic sweep_status_read();
+    localparam int REQUEST_DELAY = 6;
+    logic [31:0] data;
+    logic [31:0] status_before;
+    logic [31:0] read_data;
+    logic [3:0] profile;
+    int status;
+    int counts [2];
+    bit accepted;
+    bit waited;
+    bit ack_first;
+    counts = '{0, 0};
+    for (int offset = 0; offset <= 30; offset++) begin
+
+      // Set a field of each reset group: bank_error, and a waiting flag
+      reg_write_word(ADDR_CTRL, 32'h1);
+      ctrl_shadow = 32'h1;
+      set_bist_enable(1'b1);
+      reg_read_word(ADDR_BANK_DATA, data);
+      expect_equal(64'(data), 64'd0, "refused bank read with bist_en high");
+      set_bist_enable(1'b0);
+      bank_addr_shadow = bank_addr_shadow + 9'd1;
+      profile = 4'(1 + random_below(15));
+      drive_west(1'b1, 1'b0, 1'b1, profile, 10'(random_below(1024)), 10'(random_below(1024)), EXPECT_BYPASS,
+                 accepted);
+      idle_cycles(2 * LATENCY);
+      status_before = {30'd0, 1'b1, 1'b0} | waiting_status() | clipped_status();
+      reg_expect(ADDR_STATUS, status_before, "STATUS before the swept read");
+
+      // Start the read and the reset from one reference edge
+      @(posedge clk);
+      fork
+        begin
+          repeat (offset) @(posedge clk);
+          pulse_reset(RESET_CORE);
+        end
+        begin
+          repeat (REQUEST_DELAY) @(posedge clk);
+          reg_transfer(1'b0, ADDR_STATUS, 32'd0, read_data, status);
+        end
+      join
+      wait_core_ready();
+      ctrl_shadow = 32'h1;
+      bank_addr_shadow = 9'd0;
+      bank_error_shadow = 1'b0;
+
+      // Judge the read by the order of request, acknowledge and reset
+      waited = reset_assert_time <= request_time;
+      ack_first = ack_time >= 0.0 && ack_time < reset_assert_time;
+      if (status != TRANSFER_COMPLETED)
+        fail($sformatf("STATUS read with a core reset at offset %0d did not complete", offset));
+      else if (read_data === status_before && !waited) begin
+        counts[0]++;
+        pass();
+      end else if (read_data === 32'd0 && !ack_first) begin
+        counts[1]++;
+        pass();
+      end else begin
+        fail($sformatf("STATUS read with a core reset at offset %0d: request %0.1f ns, ack %0.1f ns, reset %0.1f ns; read %h, expected %h from before the reset or 0 from after it",
+                       offset, request_time, ack_time, reset_assert_time, read_data, status_before));
+      end
+      reg_expect(ADDR_STATUS, waiting_status() | clipped_status(), "STATUS after the swept core reset");
+    end
+    $display("veq_tb: core reset swept over a STATUS read: %0d before, %0d after", counts[0], counts[1]);
+  endtask
+
   task automatic test_regreset();
     logic [31:0] data;
     int kinds [3];
@@ -1456,6 +1524,10 @@ module veq_tb;
         $display("veq_tb: phase %s across a %s", reset_name(kinds[k]), transfer_name(transfer_kind));
         sweep_transfer(kinds[k], transfer_kind, 1'b0);
       end
+
+    // A STATUS read across a core reset
+    $display("veq_tb: phase core reset across a STATUS read");
+    sweep_status_read();
 
     // Traffic kept running through config resets
     $display("veq_tb: phase config resets under traffic");
