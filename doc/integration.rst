@@ -274,8 +274,8 @@ BIST port
 The BIST port belongs to the chip's memory-test controller, which must run on ``clk``. Every ``bist_*`` input passes
 through two registers before the SRAM pins, and ``bist_dout`` leaves from a register, so the port budgets above are
 the whole timing of the port. A read issued in cycle ``t`` returns on ``bist_dout`` in cycle ``t + 5``, and a write
-in cycle ``t`` is performed at the end of cycle ``t + 2``. Keep ``bist_men``, ``bist_wen`` and ``bist_ren`` low in
-the cycle before and the cycle after any change of ``bist_en``. The Oloron-VEQ interface (BIST port timing) gives the
+in cycle ``t`` is performed at the end of cycle ``t + 2``. ``bist_men``, ``bist_wen`` and ``bist_ren`` must stay low in
+two cycles around each change of ``bist_en``. The Oloron-VEQ interface (BIST port timing) names them and gives the
 rest.
 
 Power

@@ -17,7 +17,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - core clock, 137.5 MHz
+     - core clock, 150 MHz (137.5 MHz up to release 1.2)
    * - ``rst_n``
      - in
      - 1
@@ -345,12 +345,16 @@ Meeting requests
      - the switch is cancelled
    * - ``CTRL`` write setting bypass and a swap in the same cycle
      - the swap completes first, and the newly loaded kernel is the one written back
+   * - ``CTRL`` write setting bypass after a switch is committed and before its swap
+     - the swap completes; the old kernel is written back to row 0 of the old profile, then the new kernel to row 0
+       of the new one
    * - flag and frame start on the same symbol
      - the frame start is judged first (it can commit a switch), then the flag
    * - BIST port access and any functional access
      - only one port of the SRAMs is live, selected by ``bist_en``; the other gets no access
    * - BIST port access and the core reset
-     - the BIST registers are core registers, so a core reset cancels BIST accesses in flight
+     - a core reset cancels the return of every BIST read in flight; a BIST write issued in the cycle in which
+       ``rst_n`` falls or in the next two cycles may still be performed, whole, and a later one is not
    * - register port accesses
      - one at a time, in the order the host issues them
 
@@ -360,4 +364,5 @@ BIST port timing
 Every BIST input is registered twice before the SRAM pins. A read with ``bist_en``, ``bist_ren`` and ``bist_men[k]``
 high in cycle ``t`` returns memory ``k``'s word on ``bist_dout`` in cycle ``t + 5``, and ``bist_dout`` is zero in
 every cycle that carries no return. A write in cycle ``t`` is performed at the edge that ends cycle ``t + 2``. Keep
-``bist_men``, ``bist_wen`` and ``bist_ren`` low in the cycle before and the cycle after a change of ``bist_en``.
+``bist_men``, ``bist_wen`` and ``bist_ren`` low in the last cycle with the old ``bist_en`` value and in the first
+cycle with the new one.

@@ -372,14 +372,15 @@ at S1, after a commit in the same cycle.
      - replaces the target, stays forced, notice counted from this flag
 
 A forced switch is the reload that follows clearing bypass. While ``CTRL.bypass`` is set, flags and frame starts
-take no switch and reach no bank, and no flag outcome above applies. A symbol is judged with the ``bist_en`` value of its own cycle on the pins. A valid symbol captured in a
-cycle in which ``bist_en`` is high sets the notice count of a pending switch to zero instead of advancing it, and a
-frame start captured in such a cycle is ignored. Flags are judged as usual during BIST. A switch is therefore taken only at
+take no switch and reach no bank, and no flag outcome above applies. A symbol is judged with the ``bist_en`` value of its own cycle on the pins. Every cycle in which
+``bist_en`` is high, with or without a valid symbol, sets the notice count of a pending switch to zero instead of
+advancing it, and a frame start captured in such a cycle is ignored. Flags are judged as usual during BIST. A switch is therefore taken only at
 a frame start at least 16 valid symbols after ``bist_en`` falls.
 
 A frame start that arrives with a switch pending (forced or not) but less than 16 valid symbols after the flag takes
 no switch and sets ``STATUS.short_notice``. The switch then waits for the next frame start. A frame start captured while
-``CTRL.bypass`` is set, during BIST, or on the flag symbol itself never sets ``short_notice``.
+``CTRL.bypass`` is set, during BIST, or on the first valid symbol after bypass is cleared (symbol 0 of the forced
+reload) never sets ``short_notice``.
 
 When the switch is committed, the bank controller has already read rows 0 and 1 of the target into the staging
 registers (one 32-bit register beside each tap) and into the inactive one of the two slicer parameter sets. When the
@@ -464,8 +465,9 @@ Bypass
 is zero, the latency stays 10 cycles, and the symbol does not adapt. Firmware owns the banks.
 
 Setting bypass takes effect with the next symbol captured at S1. If the accumulators hold a profile, they are
-written back to row 0 of the committed profile, holding every update that landed before the bit was set, and
-``STATUS.kernel_valid`` is cleared. A pending switch is cancelled.
+written back to row 0 of the committed profile, holding every update that landed before the bit was set; whether
+it also holds later updates of symbols captured before the bit is free. ``STATUS.kernel_valid`` is cleared. A pending
+switch is cancelled.
 
 Clearing bypass arms a forced switch to the waiting flag's profile if a flag is waiting, and to the ``start_profile``
 written with it otherwise, and ``STATUS`` shows it pending at once. It counts as a flag that arrives with the first valid symbol after the write. That symbol is symbol 0 of the
@@ -492,11 +494,11 @@ SRAMs idle in the cycle before and the cycle after their ``A_BIST_EN`` changes, 
 A read issued in cycle ``t`` (``bist_en``, ``bist_ren`` and ``bist_men[k]`` high on the pins) returns the data of
 memory ``k`` on ``bist_dout`` in cycle ``t + 5``. In any cycle that is not such a return, ``bist_dout`` is zero. A write
 in cycle ``t`` writes ``bist_din`` under the bit mask ``bist_bm`` at the edge that ends cycle ``t + 2``. The memory-test
-controller must keep ``bist_men``, ``bist_wen`` and ``bist_ren`` low in the cycle before and the cycle after it changes
-``bist_en``.
+controller must keep ``bist_men``, ``bist_wen`` and ``bist_ren`` low in the two cycles around a change of ``bist_en``
+that the Oloron-VEQ interface names (BIST port timing).
 
 While ``bist_en`` is high, pending switches are held as described above, bank accesses from the register port fail,
-and the accumulators no longer hold a profile. The datapath keeps running on its current kernel.
+and the accumulators no longer hold a profile. The datapath keeps running and adapting on its current kernel.
 
 While ``scan_en`` is high, the enables of both the functional and the BIST port of every SRAM are forced low, so scan
 shift cannot write the banks.
