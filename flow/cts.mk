@@ -18,8 +18,13 @@ export POST_CTS_TCL = flow/post_cts.tcl
 # would have put run r30's port registers at about -0.38 to +0.32 ns from the mean arrival, since the register tree
 # holds about a quarter of the sinks and moves the mean by a quarter of the shift.
 export VEQ_REGS_TREE_PADDING = 3
-# Clock gates clocked later by a chain of sg13g2_buf_8 (flow/post_cts.tcl, flow/useful_skew.tcl), GATE:COUNT
-export VEQ_LATE_CLOCK_GATES = u_datapath.u_basis.u_gate_s2.u_cell:3 u_datapath.u_basis.u_gate_s3.u_cell:2
+# Clock gates clocked later by a chain of sg13g2_buf_8 (flow/post_cts.tcl, flow/useful_skew.tcl), GATE:COUNT.
+# With three and two, every failing endpoint at the first ECO round of run r37 was an S2 register (-0.075 ns), behind
+# deep logic from the S1 port registers that the ECO's repair could not shorten; the three buffers there took 0.146,
+# 0.093 and 0.089 ns. On the tree's database of the same placement, with estimated parasitics, S2, S3 and S4 read
+# +0.020, +0.314 and +0.426 ns with three and two (run r37) and +0.245, +0.390 and +0.149 ns with six and four (run
+# r39), and the repair at global routing ended at -0.679 and -0.440 ns.
+export VEQ_LATE_CLOCK_GATES = u_datapath.u_basis.u_gate_s2.u_cell:6 u_datapath.u_basis.u_gate_s3.u_cell:4
 
 # Repair setup and hold with margins. Global-route parasitics read worse than placement ones, and sign-off read
 # SRAM data-pin hold 0.05 ns worse than the flow in run r03.

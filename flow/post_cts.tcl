@@ -322,11 +322,10 @@ report_clock_skew
 
 # Clock the basis generator's S2 and S3 gates later (useful skew)
 # S2 captures from the S1 port registers on the ungated register tree, which port skew holds within 0.5 ns of the
-# mean arrival: on run r32's routed block, with three of the root's delay buffers kept, port skew read 0.454 ns
-# while S2 read -0.186 ns at the slow corner. S3 read +0.264 ns and S4, which S3 launches into, +0.805 ns. With the
-# S2 gate two buffers later and the S3 gate one, placed by r32's first ECO round, S2 read +0.024 ns and S3 +0.150
-# ns, so the S2 gate is clocked three buffers later and the S3 gate two (flow/useful_skew.tcl, VEQ_LATE_CLOCK_GATES),
-# ahead of the repair of setup and hold.
+# mean arrival, and its logic from them is deep: on run r32's routed block, with three of the root's delay buffers
+# kept, port skew read 0.454 ns while S2 read -0.186 ns at the slow corner. S3 and S4, which S3 launches into, had
+# room. The S2 and S3 gates are therefore clocked a chain of buffers later (flow/useful_skew.tcl, with the counts of
+# VEQ_LATE_CLOCK_GATES in flow/cts.mk and their reason), ahead of the repair of setup and hold.
 source flow/useful_skew.tcl
 veq_delay_clock_gates $::env(VEQ_LATE_CLOCK_GATES)
 estimate_parasitics -placement
