@@ -526,7 +526,9 @@ bypassed and the reset pins drive the registers directly.
 
 The registers whose outputs reach the SRAM inputs (bank controller, switch state with the waiting flag, ``BANK_ADDR``, ``CTRL`` and the core
 half of the register handshake) are reset synchronously: their reset is synchronized to ``clk`` in assertion as well as
-release, so a reset never changes one bit of an SRAM address or enable without the others. The registers that drive
+release, so a reset never changes one bit of an SRAM address or enable without the others. The sticky bits of
+``STATUS`` (``short_notice``, ``bank_error`` and ``output_clipped``) take the same reset as the rest of ``STATUS``
+and ``CTRL``, so every register read that the core takes returns its fields from one cycle. The registers that drive
 the SRAM pins, the staging registers and the bank write data have no reset.
 
 .. list-table:: What each reset does alone
