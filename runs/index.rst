@@ -415,3 +415,57 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - 0
      - 41,197
      - r36_release_1_3.rst
+   * - r37
+     - 3521a6b, fresh clone, empty ``build/``
+     - the sticky STATUS bits on the bank reset, flow unchanged: routed with no violations; first ECO round -0.075 ns
+       (every failing endpoint in S2); stopped in the second round
+     - -0.075 (ECO's extraction)
+     - not read
+     - +0.047 (ECO's extraction)
+     - 0 overflow
+     - 0
+     - 41,277
+     - r37_r41_status_reset.rst
+   * - r38
+     - 3521a6b with four and three skew buffers, r37's placement
+     - tree and global routing (-0.610 ns); stopped in detailed routing
+     - -0.610 (global routing)
+     - not read
+     - not read
+     - 0 overflow
+     - not run
+     - 41,277
+     - r37_r41_status_reset.rst
+   * - r39
+     - 3521a6b with six and four skew buffers, r37's placement
+     - global routing -0.440 ns; ECO +0.158 and +0.146 ns; sign-off against release 1.3's views and record, the same
+       figures as r41
+     - +0.146 (sign-off)
+     - 0.0 (sign-off)
+     - +0.048 (sign-off)
+     - 0 overflow
+     - 0
+     - 41,277
+     - r37_r41_status_reset.rst
+   * - r40
+     - 3521a6b with five and three skew buffers, r37's placement
+     - tree and global routing (-0.547 ns); stopped
+     - -0.547 (global routing)
+     - not read
+     - not read
+     - 0 overflow
+     - not run
+     - 41,277
+     - r37_r41_status_reset.rst
+   * - r41
+     - b39ef72, fresh clone, empty ``build/`` (views and record committed after it)
+     - record run: one ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` in 2 h 40 min; ``SIGNOFF FAIL``, 29
+       passed, failed only ``rebuilt`` (release 1.3's committed models); own check ``fanout-check`` failed (2 bits at
+       17 loads); 72.71 mW
+     - +0.146 (sign-off)
+     - 0.0 (sign-off)
+     - +0.048 (sign-off)
+     - 0 overflow
+     - 0
+     - 41,277
+     - r37_r41_status_reset.rst

@@ -19,6 +19,18 @@ the record run r35 (one `make signoff SIGNOFF_ARGS=--record` at be5c69d from an 
 f986c38. The runs of the grade are r25 to r36 (`runs/index.rst`). Release 1.3 is rebuilt and judged from a fresh clone
 beside this checkout, with an empty `build/`, by `git checkout d7d0a98` and `make release SIGNOFF_JOBS=8`.
 
+**Main is not signed off.** Release 1.3 has a fault: a `STATUS` read that met the assertion of the core reset
+could return the sticky bits (`bank_error`, `short_notice`, `output_clipped`) already reset and every other field
+not, a word that never existed. The RTL of 3521a6b puts those bits on the bank reset with the rest of `STATUS` and
+`CTRL`, and the locked testbench's `regreset` run, which failed on release 1.3's RTL, passes. The skew buffers at the
+basis generator's S2 and S3 gates went from three and two to six and four (41bdc44), since the new placement left
+S2 at -0.075 ns. The record run r41, one `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` at b39ef72 from an empty
+`build/` (`runs/r37_r41_status_reset.rst`), built the block with setup +0.146 ns, hold +0.048 ns and 72.71 mW, and
+sign-off passed every item but `rebuilt`, which compared release 1.3's committed models; its views and record are
+now committed. One own check fails: `fanout-check` finds two datapath register bits with 17 loads against 16, from
+synthesis, listed in `signoff/pending`. Until an RTL split of those loads and a new layout land, the signed-off
+hand-off is release 1.3's at d7d0a98, with the fault above.
+
 **Release 1.2 is commit fe3ac01.** It gives release 1.1's block 100 spare groups in its base layers and makes a
 first functional change on them in metal alone, metal revision 1 (`ID` reads 0x56455112 and `STATUS` bit 13 flags a
 clipped output), which is the hand-off. Its release run r24, one `make release SIGNOFF_JOBS=14` in a fresh clone of
@@ -30,6 +42,7 @@ guide is `doc/integration.rst`.
 
 | Release | Commit | Sign-off of record | Release run | Power on the workload | Worst setup, functional, slow | Worst hold |
 |---|---|---|---|---|---|---|
+| main, `STATUS` reset mended (not signed off: `fanout-check`) | b39ef72 | r41 (views and record committed after it) | none | 72.71 mW | +0.146 ns | +0.048 ns |
 | 1.3 (150 MHz grade) | d7d0a98 | r35 (record in c5a3065) | r36 | 72.64 mW | +0.160 ns | +0.050 ns |
 | 1.2 base (spare cells) | fe3ac01 | r23 | r24 | 66.59 mW | +0.179 ns | +0.054 ns |
 | 1.2 metal revision 1 (hand-off) | fe3ac01 | r23 | r24 | 66.64 mW | +0.177 ns | +0.055 ns |
@@ -45,7 +58,7 @@ item is judged as it was.
 
 ![Block by unit](doc/images/units.png)
 
-The picture shows the block of run r35 (release 1.3's record run) after the ECO, coloured by unit: the four SRAMs
+The picture shows the block of run r41 (main's record run) after the ECO, coloured by unit: the four SRAMs
 along the south and north edges, the centre gap between the north pair under the control pins, the input and basis
 generator at the west, the sum tree and slicer in the north-east, and the taps filling the middle band.
 
@@ -55,6 +68,24 @@ The second picture shows the same block with its 100 spare groups (black). Metal
 grade's RTL, so no spare is used; release 1.2's picture of the change on its spares is at fe3ac01.
 
 ## Targets and results
+
+### Main, run r41
+
+Every figure is from run r41 (commit b39ef72, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/`;
+`runs/r37_r41_status_reset.rst`). Targets not listed were met as in release 1.3.
+
+| Target | Specification | Measured in r41 |
+|---|---|---|
+| Setup, functional, slow | at least +0.10 ns | +0.146 ns |
+| Setup, every mode and corner | no negative slack | func typ +1.683, fast +2.365; shift slow +1.329, typ +3.479, fast +4.647 ns |
+| Hold, every mode and corner | at least +0.03 ns | func slow +0.196, typ +0.107, fast +0.048; shift slow +0.223, typ +0.125, fast +0.057 ns |
+| Power on the workload | at most 76.4 mW | 72.71 mW; clock tree 12.69 of 13.6, clock gates 0.42 of 0.5, flip-flops 43.32 of 44.0, hold cells 0.23 of 0.5, other logic 16.01 of 17.0, SRAMs 0.009 of 0.1 (`runs/r41_power_breakdown.txt`) |
+| Stage slack spread | within 1.8 ns | 0.743 ns (S10 forward +0.910, S3 +0.167; `runs/r41_stage_slack.txt`) |
+| Register fanout | at most 16 | **2 bits over, 17 loads each** (`runs/r41_register_fanout.txt`); pending |
+| Clock | port skew at most 0.5 ns, clock-pin slew at most 150 ps | `clk` mean 1.860 ns, skew 0.850 ns, port skew 0.256 ns (slow); slew 144.0 ps |
+| Logic cells, flip-flops, cell area | 66,000 ceiling | 41,277, 4,726, 818,547 um2 (55,810 placed cells) |
+| Static drop | at most 3% | 0.162% |
+| Sign-off | SIGNOFF PASS | r41 with `--record`: `SIGNOFF FAIL veq (not signed off): 29 passed; failed: rebuilt` on release 1.3's committed models, and own check `fanout-check` failed (`runs/r41_signoff.txt`) |
 
 ### Release 1.3, runs r35 and r36
 
@@ -178,6 +209,16 @@ clock reports, and the integration guide's figures of the grade; and the release
 d7d0a98 from an empty `build/` in 2 h 04 min (`SIGNOFF PASS veq: 31 passed`, every own check passing, every figure
 and the final database equal to r35's).
 
+After release 1.3, closed: the `STATUS` read across a core reset (3521a6b), with the locked testbench's sweep; eight
+corrections of the interface, specification and integration guide (c230486); the skew buffers at six and four
+(41bdc44); the record run r41 with its views, record, unit and spares pictures, stage table, fanout list and power
+breakdown.
+
+Open, and a failed check: `fanout-check` on r41's block (2 datapath register bits at 17 loads against 16, from
+synthesis; `signoff/pending`), so main is not signed off and has no release run. Release 1.3 (d7d0a98) carries the
+`STATUS` fault. Every script of the flow, the ECO included, builds r41; none is left that only release 1.3's layout
+needs, and release 1.3's tree of three and two skew buffers is rebuilt at d7d0a98.
+
 Open, each a listed weakness rather than a failed check (see also `doc/release.rst`):
 - Release 1.2: the SRAM pin registers in the south rows of the middle band are about 150 um from a spare group,
   beyond the plan's 120 um (the floorplan check allows 160 um).
@@ -194,15 +235,17 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
   request planner finds no launch edge 1 ns clear of `clk` (see the specification, Clocks and modes). The workload's
   power then reads about 0.25% high.
 - Release 1.3: port skew stands at 0.454 ns against 0.5 ns, so the S1 port registers cannot take an earlier clock,
-  and S2, which captures from them, is the worst stage (+0.160 ns).
+  and S2, which captures from them, is the worst stage (+0.160 ns). In r41, with six and four skew buffers, port
+  skew is 0.256 ns and S3 the worst stage (+0.167 ns).
+- r41: the clock-pin slew reads 144.0 ps at the typical corner against 150 ps (release 1.3: 135.8 ps).
 - Release 1.3: with the release bars, sign-off ran 590 rules of the DRC deck in run r36, with its note that the kit's
   extra rules are not run for a release of over 10,000 cells; all 862 ran, with no marker, in the record run r35 on
   the same layout.
 - Release 1.3: `duplicates` lists two pairs of repeated code in the flow, left unrefactored so that the release run
   built with the record run's scripts: the upward tree walks of `veq_ungated_from_root` and
   `veq_below_clock_gate` in `flow/post_cts.tcl` (11 lines), and a driver lookup in `flow/eco.tcl` (8 lines).
-- The switch state and the waiting flag take the core reset synchronously, so a reset pulse in test mode with the
-  clocks stopped does not clear them. The bench does not read STATUS after such a pulse alone.
+- The switch state, the waiting flag and the sticky `STATUS` bits take the core reset synchronously, so a reset
+  pulse in test mode with the clocks stopped does not clear them. The bench does not read STATUS after such a pulse alone.
 - `base_kernel` in the case generator was written for three linear taps, so at two the fifth-order tap of the older
   cases gets a near-zero coefficient. The tap sweep and the fifth-order ring section of `bringup` cover every tap.
 - Tap 1's term gate had no delay padding to remove, so its error signs still launch after its coefficients capture;
@@ -260,6 +303,6 @@ inputs changed in content.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/`, `scripts/` | flow settings and scripts, own checks |
 | `pins/` | west and east pin orders (hand-off) |
-| `views/` | committed hand-off views: abstract, slow and fast timing models (generated by `make views`) |
+| `views/` | abstract, slow and fast timing models of run r41's block (generated by `make views`), not signed off; release 1.3's signed-off views are at d7d0a98 |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and run records |
