@@ -72,7 +72,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # Placement, with the SRAM pin registers pulled to their pins and the scan chains stitched after global placement
 $(eval $(call step,3_1_place_gp_skip_io,2_4_floorplan_pdn,$(COMMON) flow/place.mk))
 $(eval $(call step,3_2_place_iop,3_1_place_gp_skip_io,))
-$(eval $(call step,3_3_place_gp,3_2_place_iop,flow/post_global_place.tcl flow/pin_cells.tcl flow/spares.tcl flow/scan_stitch.tcl))
+$(eval $(call step,3_3_place_gp,3_2_place_iop,flow/post_global_place.tcl flow/fanout_clone.tcl \
+  scripts/datapath_registers.tcl flow/pin_cells.tcl flow/spares.tcl flow/scan_stitch.tcl))
 $(eval $(call step,3_4_place_resized,3_3_place_gp,flow/global_connect.tcl))
 $(eval $(call step,3_5_place_dp,3_4_place_resized,))
 

@@ -1,4 +1,6 @@
-# Pin cells, spare cells and scan chains after global placement
+# Register clones, pin cells, spare cells and scan chains after global placement
+
+source flow/fanout_clone.tcl
 
 source flow/pin_cells.tcl
 source flow/spares.tcl

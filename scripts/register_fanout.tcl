@@ -1,12 +1,14 @@
 # Register fanout and clone list
 
 set register_masters {^sg13g2_s?df}
-set repeater_masters {^sg13g2_(buf|inv|dlygate)}
 
 proc fail {message} {
   puts "FAIL register fanout: $message"
   exit 1
 }
+
+# The rule's registers, limit and load count, which the flow's fanout cloning also reads
+source scripts/datapath_registers.tcl
 
 # Pick the mode: before writes the figures of a placed run without the clones, after checks the final block
 set mode after
@@ -40,47 +42,15 @@ foreach file $inputs {
 # Read the limit, which may only be lowered from the specification's 16
 set specified_limit 16
 set fanout_limit $specified_limit
+if {$::register_fanout_limit != $specified_limit} {
+  fail "scripts/datapath_registers.tcl sets the limit to $::register_fanout_limit, not the specification's $specified_limit"
+}
 if {[info exists ::env(REGFAN_LIMIT)]} {
   if {![string is integer -strict $::env(REGFAN_LIMIT)] || $::env(REGFAN_LIMIT) > $specified_limit} {
     fail "REGFAN_LIMIT $::env(REGFAN_LIMIT) is not an integer of at most $specified_limit"
   }
   set fanout_limit $::env(REGFAN_LIMIT)
   puts "Limit lowered to $fanout_limit by REGFAN_LIMIT"
-}
-
-# Count the loads of a net, through buffers, inverters and delay cells
-# Scan data inputs and scan_out ports are left out, because placement sets the chain order and its ends.
-proc net_loads {net} {
-  global repeater_masters
-  set loads 0
-  set pending [list $net]
-  set seen [dict create]
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    incr loads [llength [lmap bterm [$net getBTerms] {
-      expr {[$bterm getIoType] eq "OUTPUT" && ![string match {scan_out*} [$bterm getName]] ? 1 : [continue]}
-    }]]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set outputs [lmap output [$inst getITerms] {expr {[$output isOutputSignal] ? $output : [continue]}}]
-      if {[regexp $repeater_masters [[$inst getMaster] getName]]} {
-        foreach output $outputs {
-          lappend pending [$output getNet]
-        }
-      } elseif {[llength $outputs] || [[$inst getMaster] isBlock]} {
-        incr loads
-      }
-    }
-  }
-  return $loads
 }
 
 # Find the source of a net behind buffers and inverters
@@ -292,24 +262,8 @@ if {[catch {load_design $::env(REGFAN_ODB) $::env(REGFAN_SPEF)} message]} {
 }
 set block [ord::get_db_block]
 
-# Datapath registers held to the limit
-# These are the registers of the forward path and the update loop, which all live in u_datapath: input
-# registers, basis, delay line, tap operands, products, regressors, error signs, steps, accumulators, coefficients,
-# staging registers, sum tree, slicer, parameter sets, symbol tags and output registers. Synthesis names a register
-# after the top-level net that it drives, so the output registers appear as out_* and the swap, staging, parameter
-# and adaptation strobes that the controllers hand to the datapath under their port names. Resets and scan enable
-# come from ports and reset synchronizers, so they are outside the rule.
-set datapath_patterns {
-  u_datapath.*
-  out_*
-  tag_*
-  adapt_enable*
-  stage_load_early*
-  save_early*
-  param_load_early*
-  param_set_select*
-  param_profile*
-}
+# Datapath registers held to the limit, from the list that the flow's fanout cloning also reads
+set datapath_patterns $::datapath_patterns
 
 # Measure every register
 puts "Measuring the registers"
