@@ -1,5 +1,5 @@
 Runs r37 to r41: the block with the sticky STATUS bits on the bank reset
-=======================================================================
+========================================================================
 
 A ``STATUS`` read that met the assertion of the core reset could return a word that never existed: the register
 core takes a request only while the bank reset is inactive, and the bank reset asserts two ``clk`` edges after
@@ -156,8 +156,9 @@ and saturation logic. Both counts stand already in the placed database, so they 
 change moved ABC's mapping, and in release 1.3's record run the ``m2_code_s2`` set had at most 14 loads a bit. The
 block is therefore not signed off; the miss stands in ``signoff/pending``.
 
-After the run, the views and the record were committed, and sign-off's ``rebuilt`` item on r41's build at that
-commit read REBUILT_LINE.
+After the run, the views and the record were committed in b34ef34. ``signoff run signoff/veq.toml -D work=build/veq
+-D routed=eco --only lock,rebuilt`` on r41's build at that commit read ``PASS rebuilt 3 of 3 items passed`` and
+``PASS lock 3 of 3 items passed`` (``SIGNOFF PARTIAL``, since the other items were left out).
 
 Figures
 ~~~~~~~
