@@ -768,6 +768,11 @@ logic inputs. The RTL clones the S1 input registers per consumer, ``m2`` three t
 multiply, the error signs once per accumulator, the step once per 16 shifter selects, and the swap and load strobes
 through registered fan-out trees that start early enough to arrive in time.
 
+Synthesis maps for delay and copies logic as it sees fit, so the loads of one register bit follow the mapping as
+well as the RTL. After global placement the flow therefore clones every register bit of the rule that still drives
+more than 16 loads: its loads are cut by place into groups of about 12, each copy takes the register's inputs and
+sits at the centre of its group, and its name is the register's followed by ``_clone`` and a number.
+
 Every multiplier operand of a datapath multiply (the coefficients, the S1 squares, ``m2``, the v3 and v5 samples and
 the slicer's ``y``) is recoded to radix-4 Booth digits before its register, in the same cycle as the logic that feeds
 it. Each partial-product row then has its own registered 1x select, 2x select and two negate copies, because a
