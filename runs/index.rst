@@ -469,3 +469,27 @@ sign-off command's, with the extracted layout at every corner, and hold is the w
      - 0
      - 41,277
      - r37_r41_status_reset.rst
+   * - r42
+     - 8684a54, fresh clone, empty ``build/``
+     - record run: one ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` in 2 h 22 min, with the two fanout
+       clones after global placement; ``SIGNOFF FAIL``, 28 passed, failed ``rebuilt`` (r41's committed models) and
+       ``goals`` (setup +0.098 against +0.1 ns); every own check passed, ``fanout-check`` included; 72.59 mW
+     - +0.098 (sign-off)
+     - 0.0 (sign-off)
+     - +0.060 (sign-off)
+     - 0 overflow
+     - 0
+     - 41,277
+     - r42_r43_fanout_clones.rst
+   * - r43
+     - cc8db44, on run r42's build (views committed before its sign-off)
+     - record run: the ECO again at 8968c99 (``make eco views``, five rounds, 1 h 27 min), then one ``make signoff
+       SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` at cc8db44 (30 min); ``SIGNOFF PASS veq: 30 passed``, every own check
+       passed; 72.58 mW
+     - +0.116 (sign-off)
+     - 0.0 (sign-off)
+     - +0.060 (sign-off)
+     - 0 overflow
+     - 0
+     - 41,277
+     - r42_r43_fanout_clones.rst

@@ -3,19 +3,19 @@ veq,bench_latency_cycles,10
 veq,bench_sustained_from_ns,3943.4
 veq,bench_sustained_to_ns,137003
 veq,bench_symbols_per_cycle,1
-veq,cell_area_um2,818547
+veq,cell_area_um2,817932
 veq,core_area_um2,1.6444e+06
 veq,die_area_um2,1.70755e+06
-veq,excepted_endpoints,2924
+veq,excepted_endpoints,2904
 veq,exceptions,12
-veq,hold_slack_ns,0.047811
+veq,hold_slack_ns,0.060118
 veq,max_delays_ns,46.6667
 veq,period_ns,6.6667
-veq,power_mw,72.7086
-veq,setup_slack_ns,0.145968
+veq,power_mw,72.5809
+veq,setup_slack_ns,0.116191
 veq,synth_cells,43687
-veq,timed_endpoints,22609
-veq,wire_length_um,2.7934e+06
+veq,timed_endpoints,22608
+veq,wire_length_um,2.79737e+06
 veq_mr1,bench_latency_cycles,10
 veq_mr1,bench_sustained_from_ns,4326.8
 veq_mr1,bench_sustained_to_ns,149832

@@ -19,17 +19,20 @@ the record run r35 (one `make signoff SIGNOFF_ARGS=--record` at be5c69d from an 
 f986c38. The runs of the grade are r25 to r36 (`runs/index.rst`). Release 1.3 is rebuilt and judged from a fresh clone
 beside this checkout, with an empty `build/`, by `git checkout d7d0a98` and `make release SIGNOFF_JOBS=8`.
 
-**Main is not signed off.** Release 1.3 has a fault: a `STATUS` read that met the assertion of the core reset
-could return the sticky bits (`bank_error`, `short_notice`, `output_clipped`) already reset and every other field
-not, a word that never existed. The RTL of 3521a6b puts those bits on the bank reset with the rest of `STATUS` and
-`CTRL`, and the locked testbench's `regreset` run, which failed on release 1.3's RTL, passes. The skew buffers at the
-basis generator's S2 and S3 gates went from three and two to six and four (41bdc44), since the new placement left
-S2 at -0.075 ns. The record run r41, one `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` at b39ef72 from an empty
-`build/` (`runs/r37_r41_status_reset.rst`), built the block with setup +0.146 ns, hold +0.048 ns and 72.71 mW, and
-sign-off passed every item but `rebuilt`, which compared release 1.3's committed models; its views and record are
-now committed. One own check fails: `fanout-check` finds two datapath register bits with 17 loads against 16, from
-synthesis, listed in `signoff/pending`. Until an RTL split of those loads and a new layout land, the signed-off
-hand-off is release 1.3's at d7d0a98, with the fault above.
+**Main at cc8db44 is signed off; it has no release run yet.** Release 1.3 has a fault: a `STATUS` read that met the assertion of the
+core reset could return the sticky bits (`bank_error`, `short_notice`, `output_clipped`) already reset and every other
+field not, a word that never existed. The RTL of 3521a6b puts those bits on the bank reset with the rest of `STATUS`
+and `CTRL`, and the locked testbench's `regreset` run, which failed on release 1.3's RTL, passes. The skew buffers at
+the basis generator's S2 and S3 gates went from three and two to six and four (41bdc44). Synthesis left two datapath
+register bits at 17 loads against the fanout limit of 16 in run r41, so the flow now clones every register bit of the
+rule that is over the limit after global placement (8653a7a), and allows a fifth ECO round (8968c99). Run r42, one
+`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` at 8684a54 from an empty `build/`, built the block with the two
+clones and passed every own check, `fanout-check` included, but read setup +0.098 ns against the 0.1 ns goal after
+its four ECO rounds. Run r43 took r42's build, ran the ECO again at 8968c99 (`make eco views`, five rounds, +0.116 ns
+on the ECO's own extraction), committed its views (cc8db44) and then ran `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=8` at cc8db44 on that build: **SIGNOFF PASS veq: 30 passed**, with every own check passing, setup +0.116 ns, hold +0.060 ns, 72.58 mW
+(`runs/r42_r43_fanout_clones.rst`). No release run from an empty `build/` has been made of main, so release 1.3 at d7d0a98 stays the last
+released hand-off, with the fault above.
 
 **Release 1.2 is commit fe3ac01.** It gives release 1.1's block 100 spare groups in its base layers and makes a
 first functional change on them in metal alone, metal revision 1 (`ID` reads 0x56455112 and `STATUS` bit 13 flags a
@@ -42,7 +45,7 @@ guide is `doc/integration.rst`.
 
 | Release | Commit | Sign-off of record | Release run | Power on the workload | Worst setup, functional, slow | Worst hold |
 |---|---|---|---|---|---|---|
-| main, `STATUS` reset mended (not signed off: `fanout-check`) | b39ef72 | r41 (views and record committed after it) | none | 72.71 mW | +0.146 ns | +0.048 ns |
+| main, `STATUS` reset mended, fanout clones (signed off) | cc8db44 | r43 (record run; views committed before it) | none | 72.58 mW | +0.116 ns | +0.060 ns |
 | 1.3 (150 MHz grade) | d7d0a98 | r35 (record in c5a3065) | r36 | 72.64 mW | +0.160 ns | +0.050 ns |
 | 1.2 base (spare cells) | fe3ac01 | r23 | r24 | 66.59 mW | +0.179 ns | +0.054 ns |
 | 1.2 metal revision 1 (hand-off) | fe3ac01 | r23 | r24 | 66.64 mW | +0.177 ns | +0.055 ns |
@@ -58,7 +61,7 @@ item is judged as it was.
 
 ![Block by unit](doc/images/units.png)
 
-The picture shows the block of run r41 (main's record run) after the ECO, coloured by unit: the four SRAMs
+The picture shows the block of run r43 (main's record run) after the ECO, coloured by unit: the four SRAMs
 along the south and north edges, the centre gap between the north pair under the control pins, the input and basis
 generator at the west, the sum tree and slicer in the north-east, and the taps filling the middle band.
 
@@ -69,23 +72,24 @@ grade's RTL, so no spare is used; release 1.2's picture of the change on its spa
 
 ## Targets and results
 
-### Main, run r41
+### Main, run r43
 
-Every figure is from run r41 (commit b39ef72, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/`;
-`runs/r37_r41_status_reset.rst`). Targets not listed were met as in release 1.3.
+Every figure is from run r43 (commit cc8db44: run r42's build from an empty `build/` at 8684a54, the ECO again at
+8968c99, then one `make signoff SIGNOFF_ARGS=--record` on that build; `runs/r42_r43_fanout_clones.rst`). Targets not
+listed were met as in release 1.3.
 
-| Target | Specification | Measured in r41 |
+| Target | Specification | Measured in r43 |
 |---|---|---|
-| Setup, functional, slow | at least +0.10 ns | +0.146 ns |
-| Setup, every mode and corner | no negative slack | func typ +1.683, fast +2.365; shift slow +1.329, typ +3.479, fast +4.647 ns |
-| Hold, every mode and corner | at least +0.03 ns | func slow +0.196, typ +0.107, fast +0.048; shift slow +0.223, typ +0.125, fast +0.057 ns |
-| Power on the workload | at most 76.4 mW | 72.71 mW; clock tree 12.69 of 13.6, clock gates 0.42 of 0.5, flip-flops 43.32 of 44.0, hold cells 0.23 of 0.5, other logic 16.01 of 17.0, SRAMs 0.009 of 0.1 (`runs/r41_power_breakdown.txt`) |
-| Stage slack spread | within 1.8 ns | 0.743 ns (S10 forward +0.910, S3 +0.167; `runs/r41_stage_slack.txt`) |
-| Register fanout | at most 16 | **2 bits over, 17 loads each** (`runs/r41_register_fanout.txt`); pending |
-| Clock | port skew at most 0.5 ns, clock-pin slew at most 150 ps | `clk` mean 1.860 ns, skew 0.850 ns, port skew 0.256 ns (slow); slew 144.0 ps |
-| Logic cells, flip-flops, cell area | 66,000 ceiling | 41,277, 4,726, 818,547 um2 (55,810 placed cells) |
-| Static drop | at most 3% | 0.162% |
-| Sign-off | SIGNOFF PASS | r41 with `--record`: `SIGNOFF FAIL veq (not signed off): 29 passed; failed: rebuilt` on release 1.3's committed models, and own check `fanout-check` failed (`runs/r41_signoff.txt`) |
+| Setup, functional, slow | at least +0.10 ns | +0.116 ns |
+| Setup, every mode and corner | no negative slack | func typ +1.680, fast +2.384; shift slow +1.220, typ +3.420, fast +4.612 ns |
+| Hold, every mode and corner | at least +0.03 ns | func slow +0.216, typ +0.120, fast +0.060; shift slow +0.216, typ +0.120, fast +0.060 ns |
+| Power on the workload | at most 76.4 mW | 72.58 mW; clock tree 12.545 of 13.6, clock gates 0.421 of 0.5, flip-flops 43.345 of 44.0, hold cells 0.265 of 0.5, other logic 15.965 of 17.0, SRAMs 0.009 of 0.1 (`runs/r43_power_breakdown.txt`) |
+| Stage slack spread | within 1.8 ns | 0.936 ns (S10 forward +1.052, S3 +0.116; `runs/r43_stage_slack.txt`) |
+| Register fanout | at most 16 | no datapath register bit over 16 loads (`runs/r43_register_fanout.txt`) |
+| Clock | port skew at most 0.5 ns, clock-pin slew at most 150 ps | `clk` skew 0.867 ns, port skew 0.216 ns (slow); slew 135.5 ps |
+| Logic cells, flip-flops, cell area | 66,000 ceiling | 41,277 logic cells and 4,726 flip-flops from synthesis, 2 clones after placement; 817,932 um2 (55,690 placed cells) |
+| Static drop | at most 3% | 0.148% |
+| Sign-off | SIGNOFF PASS | r43 with `--record`: `SIGNOFF PASS veq: 30 passed; not applicable: frozen, levels, faults, record` (`runs/r43_signoff.txt`) |
 
 ### Release 1.3, runs r35 and r36
 
@@ -212,12 +216,15 @@ and the final database equal to r35's).
 After release 1.3, closed: the `STATUS` read across a core reset (3521a6b), with the locked testbench's sweep; eight
 corrections of the interface, specification and integration guide (c230486); the skew buffers at six and four
 (41bdc44); the record run r41 with its views, record, unit and spares pictures, stage table, fanout list and power
-breakdown.
+breakdown; the clones of every datapath register bit over the fanout limit after global placement, with the rule's
+register list and load count shared by the flow and `fanout-check` (8653a7a; r41's report unchanged by the move);
+a fifth ECO round (8968c99); run r42 (`runs/r42_signoff.txt`, `runs/r42_register_fanout.txt`) and the record run
+r43 with its views, record, unit and spares pictures, stage table, fanout list, power breakdown and LEF comparison.
 
-Open, and a failed check: `fanout-check` on r41's block (2 datapath register bits at 17 loads against 16, from
-synthesis; `signoff/pending`), so main is not signed off and has no release run. Release 1.3 (d7d0a98) carries the
-`STATUS` fault. Every script of the flow, the ECO included, builds r41; none is left that only release 1.3's layout
-needs, and release 1.3's tree of three and two skew buffers is rebuilt at d7d0a98.
+Open: a release run of main, one `make release` from an empty `build/`, which also judges the figures against
+r43's record; until then release 1.3 (d7d0a98), with the `STATUS` fault, is the last released hand-off. Every script
+of the flow, the ECO included, builds r43 (from r42's build); none is left that only release 1.3's layout needs, and
+release 1.3's tree of three and two skew buffers is rebuilt at d7d0a98.
 
 Open, each a listed weakness rather than a failed check (see also `doc/release.rst`):
 - Release 1.2: the SRAM pin registers in the south rows of the middle band are about 150 um from a spare group,
@@ -235,9 +242,14 @@ Open, each a listed weakness rather than a failed check (see also `doc/release.r
   request planner finds no launch edge 1 ns clear of `clk` (see the specification, Clocks and modes). The workload's
   power then reads about 0.25% high.
 - Release 1.3: port skew stands at 0.454 ns against 0.5 ns, so the S1 port registers cannot take an earlier clock,
-  and S2, which captures from them, is the worst stage (+0.160 ns). In r41, with six and four skew buffers, port
-  skew is 0.256 ns and S3 the worst stage (+0.167 ns).
-- r41: the clock-pin slew reads 144.0 ps at the typical corner against 150 ps (release 1.3: 135.8 ps).
+  and S2, which captures from them, is the worst stage (+0.160 ns). With six and four skew buffers, port skew is
+  0.216 ns in r43 and S3 the worst stage (+0.116 ns).
+- r43's setup of +0.116 ns is under the ECO's own target of 0.12 ns after its fifth and last round; its second round
+  read -0.132 ns, worse than its first (+0.050 ns), in r42 and r43 alike, and the cause was not looked into.
+- `flow/fanout_clone.tcl` numbers its messages FLW 910 to 915, and `flow/macro_place.tcl` also uses FLW 912 and 915,
+  so a log line's number alone does not name its script.
+- The fanout clones are cut by place alone, not by the timing of their loads, and the clone list's before figures are
+  still those of the clone-free placement that the RTL copies were judged on.
 - Release 1.3: with the release bars, sign-off ran 590 rules of the DRC deck in run r36, with its note that the kit's
   extra rules are not run for a release of over 10,000 cells; all 862 ran, with no marker, in the record run r35 on
   the same layout.
@@ -303,6 +315,6 @@ inputs changed in content.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/`, `scripts/` | flow settings and scripts, own checks |
 | `pins/` | west and east pin orders (hand-off) |
-| `views/` | abstract, slow and fast timing models of run r41's block (generated by `make views`), not signed off; release 1.3's signed-off views are at d7d0a98 |
+| `views/` | abstract, slow and fast timing models of run r43's block (generated by `make views`); release 1.3's released views are at d7d0a98 |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and run records |
