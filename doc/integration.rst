@@ -253,15 +253,15 @@ Every flip-flop is a scan flip-flop on one of eight chains. No chain inverts, an
      - 79
    * - 1, 2, 4, 6
      - ``clk``
-     - 677 each
+     - 678 each
    * - 3, 5, 7
      - ``clk``
-     - 678 each
+     - 679 each
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. To shift, set ``test_mode`` and ``scan_en`` high and run
 both clocks at 25 MHz or less. Hold ``rst_n`` and ``cfg_rst_n`` high through the shift and move them only with the
-clocks stopped, because test mode hands them straight to the registers. A full load takes 678 shift cycles, so the
-first 599 bits shifted into chain 0 fall out of it. While ``scan_en`` is high the SRAM enables are forced low, so a
+clocks stopped, because test mode hands them straight to the registers. A full load takes 679 shift cycles, so the
+first 600 bits shifted into chain 0 fall out of it. While ``scan_en`` is high the SRAM enables are forced low, so a
 shift never writes the banks. The order of the flip-flops in each chain is written by the flow
 (``scan_chains.txt`` in the base variant's reports) and traced again from the final netlist by ``make scan-check``.
 
